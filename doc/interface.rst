@@ -1,0 +1,434 @@
+Interface
+=========
+
+The block has five interfaces on one core clock, ``clk``, and a register
+port on its own clock, ``reg_clk``. Every data interface is valid/ready:
+a transfer happens on a rising clk edge at which both are high. An output
+valid, once high, stays high with its data unchanged until the transfer.
+The function behind the ports is given in the specification.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - clk
+     - in
+     - 1
+     - west
+     - core clock, 1.0 ns (10 ns in scan shift)
+   * - rst_n
+     - in
+     - 1
+     - west
+     - core reset, asynchronous, active low
+   * - est_valid
+     - in
+     - 1
+     - west
+     - channel estimate beat valid
+   * - est_data
+     - in
+     - 256
+     - west
+     - one beat of H, see below
+   * - est_last
+     - in
+     - 1
+     - west
+     - second beat of an anchor
+   * - est_rb
+     - in
+     - 9
+     - west
+     - anchor (resource block) index 0 to 272
+   * - est_slot
+     - in
+     - 4
+     - west
+     - slot number modulo 16
+   * - est_ready
+     - out
+     - 1
+     - west
+     - beat accepted
+   * - rx_valid
+     - in
+     - 1
+     - west
+     - received vector valid
+   * - rx_data
+     - in
+     - 128
+     - west
+     - y[0] to y[3], 32 bits each
+   * - rx_tone
+     - in
+     - 12
+     - west
+     - tone 0 to 3,275
+   * - rx_symbol
+     - in
+     - 4
+     - west
+     - symbol 0 to 13
+   * - rx_slot
+     - in
+     - 4
+     - west
+     - slot number modulo 16
+   * - rx_ready
+     - out
+     - 1
+     - west
+     - vector accepted
+   * - det_valid
+     - out
+     - 1
+     - notch
+     - result valid
+   * - det_data
+     - out
+     - 416
+     - notch
+     - result word, see the specification
+   * - det_ready
+     - in
+     - 1
+     - notch
+     - result taken
+   * - reg_clk
+     - in
+     - 1
+     - south
+     - register port clock, 5.0 ns, asynchronous to clk
+   * - reg_rst_n
+     - in
+     - 1
+     - south
+     - register port reset, asynchronous, active low
+   * - reg_req
+     - in
+     - 1
+     - south
+     - request, four-phase
+   * - reg_write
+     - in
+     - 1
+     - south
+     - 1 for a write
+   * - reg_addr
+     - in
+     - 8
+     - south
+     - register number
+   * - reg_wdata
+     - in
+     - 32
+     - south
+     - write data
+   * - reg_ack
+     - out
+     - 1
+     - south
+     - acknowledge, four-phase
+   * - reg_rdata
+     - out
+     - 32
+     - south
+     - read data, valid while reg_ack is high
+   * - scan_en
+     - in
+     - 1
+     - south
+     - scan shift enable
+   * - scan_mode
+     - in
+     - 1
+     - south
+     - scan test mode
+   * - scan_in
+     - in
+     - 71
+     - south
+     - chain inputs
+   * - scan_out
+     - out
+     - 71
+     - south
+     - chain outputs
+
+All outputs are driven by flops.
+
+Channel estimates
+~~~~~~~~~~~~~~~~~
+
+An anchor is two beats: beat 0 with est_last low holds rows 0 and 1 of H,
+beat 1 with est_last high rows 2 and 3. H[r][c] lies in bits
+32 (4 (r mod 2) + c) + 31 down to 32 (4 (r mod 2) + c), real part low.
+est_rb and est_slot are taken from beat 0. A second beat 0 replaces the
+first, and a beat 1 without a beat 0 before it is accepted and discarded.
+
+The estimator delivers the anchors of a slot in ascending order, 0 to
+272, and every anchor of slot n before the first vector of slot n. est
+and rx are independent, and the upstream must never hold rx traffic back
+waiting for est_ready. est_ready can stay low while both banks of an
+engine hold anchors whose vectors have not finished. It falls once the
+anchor unit holds one anchor in its input and one in work.
+
+Received vectors
+~~~~~~~~~~~~~~~~
+
+Vectors of a slot follow the vectors of the slot before it. Within a
+symbol, the interleaved order gives vector n to engine n mod 8, taking
+the tones of each engine in ascending order, and the six extra edge
+tones of engines 0 and 7 come last:
+
+.. code-block:: text
+
+   n = 0 .. 3263:    tone = 6 + 408 (n mod 8) + (n div 8)
+   n = 3264 .. 3269: tone = n - 3264                (engine 0)
+   n = 3270 .. 3275: tone = n                       (engine 7)
+
+In this order the block takes a full symbol at the rate of all eight
+engines. Any other order is accepted too. The router holds one vector
+for its engine, and rx_ready is low while that engine's input queue is
+full, so the port then runs at the rate of the engine being fed. In
+natural tone order that is one vector per engine cycle time, with
+rx_ready low between.
+
+Detector results
+~~~~~~~~~~~~~~~~
+
+Each accepted vector gives exactly one result on det, unless it is
+dropped. The results of one engine leave in the order of its vectors.
+Between engines the order is free. det_valid is low during the core
+reset.
+
+Register port
+-------------
+
+A host access is a four-phase handshake on reg_clk: the host raises
+reg_req with reg_write, reg_addr and reg_wdata stable; the block raises
+reg_ack, with reg_rdata valid for a read; the host lowers reg_req; the
+block lowers reg_ack. The host may change the other inputs only while
+reg_req is low. An access takes about ten reg_clk cycles. reg_ack stays
+low while either domain is in reset, and a request is not accepted then.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x00
+     - CONTROL
+     - write
+     - 0: BIST start. Reads return 0.
+   * - 0x01
+     - STATUS
+     - read
+     - 0: idle. 1: BIST busy. 2: BIST done. 3: BIST error (start
+       refused).
+   * - 0x02
+     - BIST_FAIL
+     - read
+     - 15:0: fail flag of SRAM 2e + b (engine e, bank b)
+   * - 0x03
+     - DROPPED
+     - read, write clears
+     - 31:0: vectors dropped, saturating
+
+Other addresses read 0 and ignore writes. Writes to read-only registers
+are ignored.
+
+Idle and BIST
+~~~~~~~~~~~~~
+
+STATUS.idle is high when no anchor or vector is in the block: no beat 0
+waiting for its beat 1, no anchor in the anchor unit or the dispatcher,
+no vector in the router, an engine queue or the lanes, and no result in
+the gather. A BIST start is accepted when the block is idle and no BIST
+run is busy. It clears done, error and BIST_FAIL, sets busy, and closes
+est and rx (est_ready and rx_ready low) from the next cycle. A start
+while busy or not idle is refused: it sets error and changes nothing
+else. A run ends with busy low, done high, BIST_FAIL holding one flag per
+SRAM, both banks of every engine empty and the slot tracking cleared, so
+vectors of the slot that was arriving are dropped.
+
+Slot numbering and drops
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+est_slot and rx_slot carry the slot number modulo 16. Slot a is newer
+than slot b when (a - b) mod 16 lies in 1 to 7. A vector is forwarded,
+held or dropped as the specification's slot tracking states. Each drop
+adds one to DROPPED. A drop and a clearing write in the same cycle leave
+DROPPED at 1.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - rst_n alone
+     - Clears every clk-domain flop: anchor unit, order register
+       (identity), router, engines (both banks empty, queues and lanes
+       empty), gather, BIST controller and all registers. SRAM contents
+       remain but are not readable. est_ready, rx_ready and det_valid are
+       low from the first clk edge of the reset until a few cycles after
+       it ends. A register access in flight completes on the port: a write
+       has either taken effect before the reset or is discarded, and a
+       read returns the register or 0. An access is never executed twice.
+   * - reg_rst_n alone
+     - Clears the reg_clk side: reg_ack falls and a pending request is
+       abandoned. If it had already reached the clk side it completes
+       there, else it has no effect. Registers and the clk domain are
+       unchanged. No request is accepted until the clk side has returned
+       its acknowledge to 0.
+   * - both
+     - Each domain as above. The first access after both resets end is
+       accepted once both are out of reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - results of two engines at one merge node
+     - round-robin, the input not granted last goes first
+   * - a shared anchor for engines e and e + 1
+     - each engine accepts its copy when it can; the next anchor waits for
+       both
+   * - anchor words and vector reads on one engine
+     - independent; a vector reads only a readable bank, an anchor writes
+       only a filling bank
+   * - a new slot's first anchor word when both banks hold anchors
+     - waits until one bank is free (see the specification)
+   * - BIST start and a transfer on est or rx in the same cycle
+     - the transfer makes the block not idle, so the start is refused
+   * - BIST start while a run is busy
+     - refused, error set, the run goes on
+   * - DROPPED clear and a drop in one cycle
+     - DROPPED reads 1
+   * - a register access and a reset of either domain
+     - see Resets
+
+Engine ports
+------------
+
+The engine's data ports are registered inside it. res_ready is the
+exception: it drives the result register's enable directly, so that a
+handshake never needs a second cycle. All signals are on clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - clk
+     - in
+     - 1
+     - core clock
+   * - rst_n
+     - in
+     - 1
+     - synchronous reset, active low
+   * - anc_valid, anc_ready
+     - in, out
+     - 1, 1
+     - anchor word handshake
+   * - anc_start
+     - in
+     - 1
+     - first word of the slot's anchors for this engine
+   * - anc_slot
+     - in
+     - 4
+     - slot of the word
+   * - anc_addr
+     - in
+     - 8
+     - word address, 7 x local anchor + word
+   * - anc_data
+     - in
+     - 128
+     - anchor word
+   * - vec_valid, vec_ready
+     - in, out
+     - 1, 1
+     - vector handshake
+   * - vec_data
+     - in
+     - 128
+     - received vector y
+   * - vec_index
+     - in
+     - 6
+     - local anchor index a, 0 to 34
+   * - vec_weight
+     - in
+     - 17
+     - interpolation weight
+   * - vec_tone, vec_symbol, vec_slot
+     - in
+     - 12, 4, 4
+     - tags
+   * - vec_newest_valid, vec_newest_slot
+     - in
+     - 1, 4
+     - slot of the newest vector accepted at the rx port
+   * - res_valid, res_ready
+     - out, in
+     - 1, 1
+     - result handshake
+   * - res_data
+     - out
+     - 416
+     - result word
+   * - bist_en
+     - in
+     - 1
+     - collars own the SRAM pins, bank states are cleared
+   * - bist_valid, bist_write
+     - in
+     - 1, 1
+     - one March operation, write or read
+   * - bist_addr
+     - in
+     - 8
+     - address
+   * - bist_pattern
+     - in
+     - 2
+     - 0: background value. 1: checkerboard
+   * - bist_clear
+     - in
+     - 1
+     - clears both fail flags
+   * - bist_fail
+     - out
+     - 2
+     - sticky fail flag of bank 0 and bank 1
+   * - scan_en, scan_mode
+     - in
+     - 1, 1
+     - scan controls
+   * - scan_in, scan_out
+     - in, out
+     - 8, 8
+     - chain ends

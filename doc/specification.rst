@@ -1,0 +1,521 @@
+Sorted QR preprocessor
+======================
+
+The block prepares the per-tone inputs of a 4x4 MIMO detector for one
+100 MHz carrier of a handset modem. It takes one 4x4 complex channel
+estimate per resource block, orders its columns by norm, factors the
+ordered matrix into Q and R with CORDIC Givens rotations and stores the
+scaled factors in the engine that owns the block's tones. Eight engines
+interpolate the factors for every tone and symbol, renormalize them and
+apply Q^H to the received vector. A gather unit merges the eight result
+streams into one 416-bit link to the detector.
+
+The block is built in ASAP7 at 1.0 GHz as a top level, ``qrd``, that
+holds eight placements of one hardened partition, ``qrd_engine``. Port
+names, the register map and the outcome of colliding requests are given
+in the interface description. This document gives the function, the
+number formats, the pipeline, the floorplan and the clocking, and derives
+the main sizes and margins.
+
+Workload
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - tones per symbol
+     - 3,276
+     - 273 resource blocks of 12 tones
+   * - symbols per slot
+     - 14
+     - 0.5 ms slot, 28,000 symbols/s
+   * - vector rate
+     - 91.73 M/s
+     - 3,276 x 28,000
+   * - anchors per slot
+     - 273
+     - one per resource block
+   * - mean anchor interval
+     - 1,831 cycles
+     - 500 us / 273 at 1 GHz
+
+Anchor k sits at the centre of resource block k. Engine e (0 to 7) holds
+anchors 34e to 34e + 34 as local anchors 0 to 34, so neighbouring engines
+share one anchor and the dispatcher writes it to both. Engine e owns tones
+408e + 6 to 408e + 413. Engine 0 also owns tones 0 to 5 and engine 7 owns
+tones 3,270 to 3,275, so these two engines own 414 tones and the others
+408.
+
+Number formats
+--------------
+
+All samples are two's complement integers. ``sat16(x)`` clamps x to
+[-32768, 32767], ``sat18(x)`` to [-131072, 131071], and ``x >>> n`` is an
+arithmetic shift right that rounds towards minus infinity. Complex
+values are packed as 32 bits with the real part in the low half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - channel estimate H, received vector y
+     - 16-bit integers, any scale
+   * - internal CORDIC words
+     - 24-bit, eight times the input scale
+   * - Q^H entries
+     - 16-bit, 1.0 = 2^14
+   * - R entries
+     - 16-bit mantissa with a shared exponent e: value = mantissa x 2^e / 8
+   * - interpolation weight
+     - 17-bit unsigned, 1.0 = 2^16
+   * - column norm d, 1/sqrt(d) s, sqrt(d) r
+     - 17-bit unsigned, 1.0 = 2^14
+   * - Q^H y before renormalization
+     - 18-bit, scale of y
+
+Anchor unit
+-----------
+
+The anchor unit takes the two beats of an anchor, computes its factors
+and hands seven 128-bit words to the engines that hold it. The steps
+below define the result bit for bit.
+
+Column order
+~~~~~~~~~~~~
+
+For anchor k with k mod 4 = 0 the unit computes the column norms
+n_c = sum over rows of re^2 + im^2 (34 bits, exact) and sorts the columns
+by ascending norm, with the lower column index first on equal norms. The
+result perm[0..3] (perm[i] is the original column placed at position i)
+is kept in the order register and used by anchors k to k + 3. The order
+register resets to the identity. Anchors 4g to 4g + 3 therefore share one
+order, and anchor 272 forms a group of its own.
+
+Factorization
+~~~~~~~~~~~~~
+
+The unit forms the 4x8 complex matrix M = [A | I] with
+A[r][i] = H[r][perm[i]] x 8 and I = 2^17 on its diagonal. It then applies
+the following sequence of CORDIC operations, in which every operation
+reads the current values of its operands:
+
+.. code-block:: text
+
+   for j in 0..3
+       for i in j..3                      phase step of row i
+           vectoring on M[i][j] (re, im); M[i][j] = (x, 0)
+           rotate M[i][k] (re, im) for k = j+1..7
+       for i in j+1..3                    Givens step of rows j and i
+           vectoring on (M[j][j].re, M[i][j].re); M[j][j] = (x, 0), M[i][j] = 0
+           rotate (M[j][k].re, M[i][k].re) and (M[j][k].im, M[i][k].im) for k = j+1..7
+
+After the sequence, M[0..3][0..3] holds R, upper triangular with a real
+non-negative diagonal, and M[0..3][4..7] holds Q^H, both at eight times
+the input scale (Q^H at 2^17 = 1.0).
+
+A CORDIC operation has 16 iterations on 24-bit words:
+
+.. code-block:: text
+
+   vectoring (x, y):
+       flip = x < 0;  if flip: x, y = -x, -y
+       for i in 0..15: d[i] = y >= 0
+                       if d[i]: x, y = x + (y >>> i), y - (x >>> i)
+                       else:    x, y = x - (y >>> i), y + (x >>> i)
+   rotation (x, y) with the flip and d[] of a vectoring:
+       the same pre-rotation and iterations, with the given flip and d[]
+   gain: every output of either kind is (v x 39797 + 2^15) >>> 16
+
+The vectoring output y is discarded and replaced by 0. 39797 is the CORDIC
+gain 0.60725 at 16 fractional bits. The magnitude bound of the sequence is
+about 2^20.5, so 24 bits do not overflow.
+
+Power scaling and packing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R is scaled by a power of two. With mx the largest magnitude among its 16
+real values (4 diagonal, 6 complex off-diagonal), the exponent is
+e = max(0, bitlength(mx) - 15), and each value becomes
+sat16((v + h) >>> e), with h = 2^(e-1) for e > 0 and h = 0 otherwise.
+Q^H entries become sat16((v + 4) >>> 3).
+
+.. list-table:: Anchor words
+   :header-rows: 1
+
+   * - Word
+     - Contents (bit 0 first)
+   * - 0 to 3
+     - row c of Q^H: Q^H[c][0] to Q^H[c][3], 32 bits each
+   * - 4
+     - R00, R11, R22, R33 (16 bits each), R01, R02 (32 bits each)
+   * - 5
+     - R03, R12, R13, R23 (32 bits each)
+   * - 6
+     - order in bits 7:0 (perm[i] in bits 2i+1:2i), exponent in bits 15:8, zero above
+
+Word a of local anchor n is stored at address 7n + a, so the 35 anchors of
+an engine fill addresses 0 to 244 of a bank.
+
+Vector router
+-------------
+
+The router maps each received vector to its engine, local anchor index
+and weight from its tone t alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tones
+     - Engine
+     - Local index
+     - Weight
+   * - 0 to 5
+     - 0
+     - 0
+     - 0
+   * - 6 to 3,269
+     - e = (t - 6) div 408
+     - k - 34e, k = (t - 6) div 12
+     - W[(t - 6) mod 12]
+   * - 3,270 to 3,275
+     - 7
+     - 34
+     - 0
+   * - 3,276 and above
+     - none, dropped and counted
+     -
+     -
+
+W[j] = round((2j + 1) / 24 x 2^16), which is 2731, 8192, 13653, 19115,
+24576, 30037, 35499, 40960, 46421, 51883, 57344 and 62805 for j = 0 to 11.
+A weight of 0 means that the tone uses its local anchor alone.
+
+Engine
+------
+
+For each vector the engine reads words of its local anchor a = index and
+of b = index + 1 from the bank of the vector's slot, then computes the
+following. Only the arithmetic is fixed here; the engine may order the
+operations as its schedule needs.
+
+Anchor choice
+   With weight 0, b is not read and b = a. Otherwise, if the order fields
+   of a and b differ, the tone uses the nearer anchor alone: a when the
+   weight is below 32768, else b, and both operands are taken from it.
+   Otherwise both are used with the weight w.
+
+Exponent alignment
+   e = max(e_a, e_b). Each R value of a becomes v >>> (e - e_a), each of b
+   v >>> (e - e_b). Q^H values are not shifted.
+
+Interpolation
+   Each of the 48 values (32 of Q^H, 16 of R) becomes
+   v = a + ((w x (b - a) + 2^15) >>> 16). The result lies between a and b.
+
+Column norms
+   d_c = clamp((sum over k of q_ck.re^2 + q_ck.im^2 + 2^13) >>> 14, 1,
+   131071) for each row c of the interpolated Q^H.
+
+Q^H y
+   z_c.re = sat18((sum over k of q_ck.re y_k.re - q_ck.im y_k.im + 2^13) >>> 14),
+   z_c.im = sat18((sum over k of q_ck.re y_k.im + q_ck.im y_k.re + 2^13) >>> 14).
+
+Reciprocal square root
+   For each d_c: choose n (0 to 8) so that m = d << 2n lies in
+   [2^15, 2^17). y0 = T[m >> 11] with T[i] = round(2^15 / sqrt((i + 0.5) /
+   32)) for i = 16 to 63. Then one Newton step:
+   t = (y0 y0 + 2^14) >> 15, u = (m t + 2^15) >> 16, v = 98304 - u,
+   y1 = (y0 v + 2^15) >>> 16. s_c is (y1 + 2) >> 2 for n = 0,
+   (y1 + 1) >> 1 for n = 1 and y1 << (n - 2) otherwise, clamped to
+   [0, 131071]. r_c = clamp((d_c s_c + 2^13) >> 14, 0, 131071).
+
+Renormalization
+   Each R value in row c (R_cc and R_ck for k > c, real and imaginary
+   parts) becomes sat16((v r_c + 2^13) >>> 14). Each part of z_c becomes
+   sat16((v s_c + 2^13) >>> 14).
+
+.. list-table:: Result word (416 bits, bit 0 first)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 255:0
+     - R00, R11, R22, R33, R01.re, R01.im, R02.re, R02.im, R03.re, R03.im,
+       R12.re, R12.im, R13.re, R13.im, R23.re, R23.im, 16 bits each
+   * - 383:256
+     - z_0 to z_3, 32 bits each
+   * - 391:384
+     - order of the anchor used (of a when both are used)
+   * - 403:392
+     - tone
+   * - 407:404
+     - symbol
+   * - 415:408
+     - exponent e
+
+Lanes and schedule
+~~~~~~~~~~~~~~~~~~
+
+A lane is one pipelined 18 x 18 signed multiply-accumulate with a 40-bit
+accumulator, an addend and a rounding shift, so each equation above is one
+lane job of one to eight products. The interpolation needs 48 products,
+the norms 32, Q^H y 64 and the renormalization 24, which is 168 lane
+products a vector. The reciprocal square root has its own table and
+multiplier and runs while the lanes compute Q^H y.
+
+The number of lanes is the engine parameter ``LANES`` (3 to 6). It is set
+after the first synthesis, among the counts whose measured cycles per
+vector leave at least 10% throughput margin at the 414-tone engines, to
+the one that brings the engine nearest 26,000 cells. The margin needs
+11.59 M/s x 1.1 = 12.75 M vectors/s, so at most 78 cycles a vector.
+
+Banks by slot
+~~~~~~~~~~~~~
+
+Each engine has two banks, each one 256x128 SRAM with its BIST collar.
+A bank is empty, filling or readable, and carries the 4-bit slot number
+of its anchors.
+
+- The first word of a slot's anchors for an engine is marked as a start.
+  It takes a free bank and tags it with the slot. A bank is free when it
+  is empty, when it is still filling (its slot was cut short and can
+  never complete, because anchors arrive in order), or when it is
+  readable, a vector of a newer slot has been accepted at the rx port
+  since that bank was written, and no vector of its slot is queued or in
+  the lanes. Where both banks are free, the empty or filling one is taken
+  first, then bank 0.
+- A bank becomes readable when all 245 words of its slot have been
+  written.
+- A vector reads only the readable bank whose tag equals its slot.
+- Slot a is newer than slot b when (a - b) mod 16 lies in 1 to 7.
+
+A start word that finds no free bank waits, and so do the anchors behind
+it. The vectors are not held up by this, because the anchor and vector
+buses are separate.
+
+Slot tracking at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top counts a slot as whole while its anchors have been accepted in
+order from anchor 0, without a gap, a change of slot number, a core reset
+or a BIST run in between. An anchor that does not continue a whole slot
+(after a reset or BIST run in mid-slot, say) is accepted and discarded,
+and so are the later anchors of its slot, which never reach an engine. A
+whole slot is arriving from the acceptance of its anchor 0 until its last
+word has been accepted by engine 7, and complete from then on. A gap cuts
+an arriving slot short, and it is no longer arriving.
+
+A received vector of slot v is
+
+- forwarded to its engine when v is one of the two newest complete slots;
+- held, with rx_ready low, while v is the slot whose anchors are arriving
+  and that slot is still whole;
+- otherwise dropped and counted: after a core reset or BIST run in
+  mid-slot, for a slot that never arrived, for a slot older than the
+  newest vector accepted before it, and for a tone above 3,275.
+
+Gather
+------
+
+Each merge node is a one-entry register, round-robin between its inputs.
+Its ready to an input is its registered empty state combined with a grant
+that follows from the inputs' valids in the same cycle, and it drives the
+engine's result register enable directly. A result therefore moves in the
+cycle it is offered, and a node moves one result every two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Inputs
+     - Place
+   * - P34
+     - e3, e4
+     - channel ch34
+   * - P12
+     - e1, e2
+     - channel ch12
+   * - P67
+     - e6, e7
+     - strip
+   * - P5
+     - e5, P67
+     - strip
+   * - final
+     - P34, P12, e0, P5, into the det register
+     - corner
+
+From the cycle in which an engine's result register is valid, the result
+reaches det_valid two cycles later for e6 and e7 and one or two cycles
+later for the others when nothing contends, so the latency counted in
+result registers is at most 3, within the limit of 4.
+
+Memory BIST
+-----------
+
+The BIST controller runs March C- (w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; r0) with a solid and a checkerboard background, 2 x 10 x 256 =
+5,120 operations, broadcast once a cycle to all 16 collars. A background
+bit is value XOR (checkerboard AND (bit index XOR address) bit 0). The
+command bus is registered once per arm of the L and again inside each
+engine. Each collar compares its own SRAM's read data in the access cycle
+and keeps a sticky fail flag. A run takes about 5,150 cycles.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs at 1.0 ns in func and bist and at 10 ns in shift. ``reg_clk``
+runs at 5.0 ns and is asynchronous to clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk
+     - Case analysis
+   * - func
+     - 1.0 ns
+     - scan_mode 0, scan_en 0, BIST enable 0
+   * - bist
+     - 1.0 ns
+     - scan_mode 0, scan_en 0, BIST enable 1
+   * - shift
+     - 10 ns
+     - scan_mode 1, scan_en free
+
+scan_en is left free in the scan mode so that one mode times both shift
+and capture. With scan_en held at 1, the path from the SRAM write data
+through the scan bypass into the read register would be timed in no mode.
+
+Each reset input is asynchronous, passes a two-stage synchronizer in its
+own domain and is then used as a synchronous reset, because the kit's scan
+flops have no asynchronous reset. The engines get a registered copy of the
+core reset. scan_mode holds the internal resets inactive. Neither reset
+touches the SRAM contents.
+
+Register port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+reg_req, reg_write, reg_addr and reg_wdata are captured in reg_clk flops
+that reg_rst_n clears and that load only when a request is accepted. The
+request crosses to clk as a level through a two-stage synchronizer, the
+captured address and data cross as qualified data, and the acknowledge
+returns as a level through a two-stage synchronizer. Both levels rest at
+0, and the reg_clk side starts a request only when the returned
+acknowledge is 0.
+
+The clk side executes a request only when it has seen the request level
+at 0 since its own reset. A request that is already high when the core
+leaves reset is acknowledged without effect, so a core reset never
+repeats an access. The core's reset state is also synchronized into
+reg_clk so that reg_ack stays low while either domain is in reset.
+
+Scan
+----
+
+Chains stay inside their partition with at most 900 flops each and are
+stitched by location. We plan 8 chains per engine and 7 at the top, 6 on
+clk and 1 on reg_clk, so the top has 71 scan inputs and outputs:
+scan_in[6:0] are the top's chains (6 on reg_clk) and scan_in[8e + 7 + i]
+is chain i of engine e. SRAM read data is replaced in scan_mode by the
+bank's write data ahead of the read register. Clock gates are kit ICGs
+behind the clock_gate wrapper with scan_en on the test enable.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+   +--------+
+   | e4  MX |
+   +--ch34--+  node P34
+   | e3  R0 |
+   +--ch23--+
+   | e2  MX |
+   +--ch12--+  node P12            notch (detector)
+   | e1  R0 |
+   +--ch01--+
+   | e0  MX |
+   +--gap---+-------------------------------------------+
+   |        g strip: node P67, node P5, buses            |
+   | corner a-----------+c+-----------+c+-----------+
+   |        p  e5  R0   |h|  e6  R0   |h|  e7  R0   |
+   +--------+-----------+-+-----------+-+-----------+
+
+The long arm is the west column, because the top's only routing layer
+over an engine is M7, which is vertical. The engine's pins sit on its
+north edge. Mirrored about x, the west engines e0, e2 and e4 face
+downward, so e1 and e2 share channel ch12 and e3 and e4 share ch34. The
+corner holds the anchor unit, router, BIST controller, register port and
+the final gather stage, with the det register at its northeast corner.
+The det pins sit in the two gaps that open onto the notch's inner corner
+and along the strip's north edge next to it.
+
+.. list-table:: First estimate
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - engine
+     - 150 x 94 um
+     - 4,500 um2 of cells and 2,809 um2 of SRAM at 52%
+   * - channels and gaps
+     - 12 um
+     -
+   * - strip
+     - 35 um
+     -
+   * - corner
+     - 150 x 129 um
+     -
+   * - column height
+     - 659 um
+     - 129 + 12 + 5 x 94 + 4 x 12
+   * - short arm length
+     - 636 um
+     - 150 + 12 + 3 x 150 + 2 x 12
+   * - notch
+     - 486 x 530 um
+     - a hard placement and routing blockage with no grid
+
+Inside the engine the two SRAMs (16.7 x 84 um) stand flush with the south
+corners, the west one mirrored, so that both pin edges face the lanes
+between them. The collar muxes and the read register sit beside the pins.
+
+Timing rules
+------------
+
+Logic between flops is at most about 650 ps at SS before the clock tree,
+since uncertainty, 5% OCV, scan flops and the clock gates take the rest.
+Multipliers take two stages plus the accumulate. SRAM read data passes the
+bank select and the scan bypass and is registered in the access cycle,
+with nothing else on that path. The SRAM view is typical only, so its
+paths carry a 10% derate and their figures are estimates. Engine port
+budgets give 60% of the period to the outside in both directions.
+
+Power and layers
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Supply
+     - IR-drop share
+   * - qrd_engine
+     - M2 to M6
+     - M1 and M2 rails, M5 and M6 mesh, M7 straps as supply pins
+     - 0.5%
+   * - qrd
+     - M2 to M7, only M7 over engines
+     - M8 and M9 mesh over the L, bumps as sources
+     - 1.5%
+
+The drops add, so the two shares sum to the 2% limit. Each SRAM is taken
+at 3 mW.
