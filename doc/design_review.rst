@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in
+it and worked concrete cases through it: one reading for ordinary
+operation, one for limits, errors and mode changes, and one for the
+budgets. A second reading of the plan against the requirements added
+cases C1 to C4. Every fault below was fixed in the specification before
+the RTL was written, and each row names the testbench run or flow run
+that must show the fix. Run names are the testbench's ``+test=`` values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Vectors in natural tone order all go to engine 0 first. Its queue
+       fills after four, rx_ready falls and engines 1 to 7 idle, so the
+       block carries 15.6 M vectors/s against the 91.7 M/s needed.
+     - high
+     - The rx order is part of the interface: vector n of a symbol goes
+       to engine n mod 8, the six extra edge tones last. Other orders
+       are accepted at the rate of the engine being fed, as the
+       interface states.
+     - workload (FIGURE mvectors_per_s at least 92), natural
+   * - R2
+     - With a merge node's ready registered inside the engine, a node
+       fills while the other engine still sees last cycle's ready and
+       retires a result into it, so about 1 result in 64 is lost.
+       Registered grants instead cost two cycles a level and break the
+       latency limit.
+     - high
+     - A node's ready is its registered empty state combined with a
+       same-cycle grant from the inputs' valids, and res_ready drives
+       the engine's result register enable directly.
+     - latency assertion in the gather, backpressure
+   * - R3
+     - If a lane synthesizes larger than planned, the nearest-size rule
+       picks 3 lanes, which leave 0.3% throughput margin, and one more
+       cycle a vector drops the block below the carrier's rate.
+     - medium
+     - LANES is chosen among counts with at least 10% margin at the
+       414-tone engines, measured in cycles per vector, then nearest
+       26,000 cells.
+     - lane decision record in runs/, per-engine load of workload
+   * - R4
+     - Four clk chains of 900 flops hold 3,600, but the gather, the
+       anchor unit and the port registers already exceed 3,750 flops.
+     - high
+     - Six clk chains and one reg_clk chain at the top, 71 scan ports,
+       counts recounted from the scan netlist.
+     - chain-length check in CI, scan shift simulation
+   * - R5
+     - With a one-bit slot tag, a slot without vectors leaves the next
+       slot's vectors reading anchors two slots old, with nothing
+       flagged.
+     - high
+     - 4-bit slot numbers on est and rx, a slot tag on each bank, and a
+       vector reads only the bank tagged with its slot.
+     - slots
+   * - R6
+     - A core reset or BIST run in mid-slot empties the banks. The next
+       vector of that slot waits for a bank that never fills, and the
+       block deadlocks. BIST also overwrites words that queued vectors
+       still read.
+     - high
+     - BIST starts only when the block is idle, else it is refused with
+       an error bit. Vectors of a slot that cannot complete are dropped
+       and counted, and only vectors of a slot still arriving wait.
+     - core_reset, bist_traffic
+   * - R7
+     - The kit's SRAM model ORs each write into the old word and starts
+       at X, so March C- fails in all 16 macros, and old anchors are
+       ORed into new ones.
+     - high
+     - The project's own plain-write model of the macro, with a stuck-bit
+       setting in a bench package.
+     - bist (clean, then each SRAM alone with exactly its bit,
+       FIGURE bist_cycles at most 20,000)
+   * - R8
+     - reg_req taken straight from the pin acts while reg_rst_n holds
+       the port in reset, so a BIST start is written and reg_ack rises
+       after the reset ends.
+     - medium
+     - The request, address and data are captured in reg_clk flops that
+       reg_rst_n clears and that load only on an accepted request, and
+       those flops cross.
+     - reg_reset
+   * - R9
+     - The drawing had no gaps at the corner while the box and notch
+       assumed them, and the det pins had no site near the det register
+       because the top has only vertical M7 over the engines.
+     - medium
+     - 12 um gaps between the corner and e0 and e5, det pins in those
+       gaps and along the strip's north edge.
+     - floorplan check in CI, global-route overflow of the top
+   * - C1
+     - The estimator runs one slot ahead while rx pauses. An engine with
+       no vector of the running slot queued frees that slot's bank, the
+       next slot's anchors overwrite it, and every later vector of the
+       running slot for that engine is dropped.
+     - high
+     - A readable bank is freed only after a vector of a newer slot has
+       been accepted at the rx port and its own slot's vectors have
+       drained.
+     - est_ahead
+   * - C2
+     - A core reset strikes in the middle of a slot's anchors. An engine
+       that then receives only its last anchors marks the bank readable,
+       and the slot's vectors use stale words. Engines that received
+       none hold rx until the next slot.
+     - high
+     - The top tracks whole slots from anchor 0. Anchors of a slot cut
+       short are discarded, a bank becomes readable only after all 245
+       words, and every vector of such a slot is dropped and counted.
+     - partial_slot
+   * - C3
+     - A core reset alone returns the clk side's copy of a toggle
+       request to 0 while the reg_clk side keeps it at 1, so the last
+       register write (a BIST start, say) runs again.
+     - high
+     - The request crosses as a four-phase level that rests at 0. The
+       clk side acts only after seeing the level low since its reset
+       and acknowledges a stale request without effect.
+     - reg_reset
+   * - C4
+     - Scan capture (scan_mode 1, scan_en 0) is timed in no mode, so the
+       SRAM bypass path into the read register is never checked for
+       hold.
+     - medium
+     - The 10 ns scan mode leaves scan_en free at both levels, so that
+       shift and capture paths are both timed.
+     - shift mode of the sign-off timing
