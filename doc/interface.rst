@@ -284,9 +284,14 @@ Resets
      - Clears every clk-domain flop: anchor unit, order register
        (identity), router, engines (both banks empty, queues and lanes
        empty), gather, BIST controller and all registers. SRAM contents
-       remain but are not readable. est_ready, rx_ready and det_valid are
-       low from the first clk edge of the reset until a few cycles after
-       it ends. A register access in flight completes on the port: a write
+       remain but are not readable. Because of the reset synchronizer, the
+       clk domain enters reset within three clk edges after rst_n falls
+       and leaves it within three edges after rst_n rises (four for the
+       engines, which get a registered copy). est_ready, rx_ready and
+       det_valid are low during that time and until the units behind
+       them are ready again, so no transfer is accepted while the logic
+       behind a port is in reset. A transfer in the edges before the reset
+       takes hold can be accepted and is then lost. A register access in flight completes on the port: a write
        has either taken effect before the reset or is discarded, and a
        read returns the register or 0. An access is never executed twice.
    * - reg_rst_n alone
