@@ -134,6 +134,15 @@ The vectoring output y is discarded and replaced by 0. 39797 is the CORDIC
 gain 0.60725 at 16 fractional bits. The magnitude bound of the sequence is
 about 2^20.5, so 24 bits do not overflow.
 
+The unit has one CORDIC pipeline with one iteration a stage, because two
+dependent 24-bit additions take about 1,050 ps at SS. A rotation follows
+its vectoring one cycle behind and takes the direction bits as they pass
+each stage. A scoreboard holds back an operation whose operands are still
+in the pipeline. An anchor takes 265 cycles sustained, against the mean
+interval of 1,831, with one more anchor buffered at the input. Because
+rotations keep every column norm, the matrix registers hold A in 21 bits
+and Q^H in 19, and the exponent never exceeds 5.
+
 Power scaling and packing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -158,7 +167,11 @@ Q^H entries become sat16((v + 4) >>> 3).
      - order in bits 7:0 (perm[i] in bits 2i+1:2i), exponent in bits 15:8, zero above
 
 Word a of local anchor n is stored at address 7n + a, so the 35 anchors of
-an engine fill addresses 0 to 244 of a bank.
+an engine fill addresses 0 to 244 of a bank. The dispatcher sends the
+words of an anchor one a cycle on the shared anchor bus. A shared anchor
+34q (q = 1 to 7) goes word by word first to engine q - 1 as its local
+anchor 34, then to engine q as its local anchor 0, with the start mark on
+word 0.
 
 Vector router
 -------------
