@@ -52,8 +52,9 @@ that must show the fix. Run names are the testbench's ``+test=`` values.
      - Four clk chains of 900 flops hold 3,600, but the gather, the
        anchor unit and the port registers already exceed 3,750 flops.
      - high
-     - Six clk chains and one reg_clk chain at the top, 71 scan ports,
-       counts recounted from the scan netlist.
+     - More clk chains at the top, recounted from the first synthesis:
+       about 5,900 clk flops give 7 chains on clk and 1 on reg_clk, so
+       the top has 72 scan ports.
      - chain-length check in CI, scan shift simulation
    * - R5
      - With a one-bit slot tag, a slot without vectors leaves the next

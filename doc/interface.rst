@@ -155,12 +155,12 @@ Top-level ports
      - scan test mode
    * - scan_in
      - in
-     - 71
+     - 72
      - south
      - chain inputs
    * - scan_out
      - out
-     - 71
+     - 72
      - south
      - chain outputs
 
@@ -274,6 +274,9 @@ DROPPED at 1.
 
 Resets
 ------
+
+Each reset must be held low for at least three cycles of its own clock,
+so that its synchronizer sees it.
 
 .. list-table::
    :header-rows: 1

@@ -363,9 +363,9 @@ cycle it is offered, and a node moves one result every two cycles.
      - corner
 
 From the cycle in which an engine's result register is valid, the result
-reaches det_valid two cycles later for e6 and e7 and one or two cycles
-later for the others when nothing contends, so the latency counted in
-result registers is at most 3, within the limit of 4.
+reaches det_valid three cycles later for e6 and e7 (P67, P5 and the det
+register), two for e1 to e5 and one for e0 when nothing contends, within
+the limit of 4.
 
 Memory BIST
 -----------
@@ -431,10 +431,13 @@ Scan
 ----
 
 Chains stay inside their partition with at most 900 flops each and are
-stitched by location. We plan 8 chains per engine and 7 at the top, 6 on
-clk and 1 on reg_clk, so the top has 71 scan inputs and outputs:
-scan_in[6:0] are the top's chains (6 on reg_clk) and scan_in[8e + 7 + i]
-is chain i of engine e. SRAM read data is replaced in scan_mode by the
+stitched by location. An engine has 5,767 flops at 6 lanes, so it takes
+8 chains of at most 721. The top holds about 5,900 flops on clk (3,390 in
+the anchor unit and 2,091 in the gather), more than the 5,400 that the
+planned six chains can take, so the first synthesis fixes 7 chains on clk
+and 1 on reg_clk. The top therefore has 72 scan inputs and outputs:
+scan_in[6:0] are the top's clk chains, scan_in[7] its reg_clk chain and
+scan_in[8e + 8 + i] chain i of engine e. SRAM read data is replaced in scan_mode by the
 bank's write data ahead of the read register. Clock gates are kit ICGs
 behind the clock_gate wrapper with scan_en on the test enable.
 
