@@ -176,9 +176,13 @@ est_rb and est_slot are taken from beat 0. A second beat 0 replaces the
 first, and a beat 1 without a beat 0 before it is accepted and discarded.
 
 The estimator delivers the anchors of a slot in ascending order, 0 to
-272, and every anchor of slot n before the first vector of slot n. est
-and rx are independent, and the upstream must never hold rx traffic back
-waiting for est_ready. est_ready can stay low while both banks of an
+272, and presents anchor 0 of slot n before the first vector of slot n.
+The block takes that vector and holds it, with rx_ready low, until the
+slot's anchors are complete. est and rx are independent, and the upstream
+must never hold rx traffic back waiting for est_ready or for the rest of
+a slot's anchors. Where a slot has anchors but no vectors, the next
+slot's anchors wait for a bank until that slot's first vector has been
+taken, because only a vector of a newer slot frees a bank. est_ready can stay low while both banks of an
 engine hold anchors whose vectors have not finished. It falls once the
 anchor unit holds one anchor in its input and one in work.
 

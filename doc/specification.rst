@@ -322,14 +322,23 @@ whole slot is arriving from the acceptance of its anchor 0 until its last
 word has been accepted by engine 7, and complete from then on. A gap cuts
 an arriving slot short, and it is no longer arriving.
 
-A received vector of slot v is
+A received vector of slot v is taken at the rx port and then
 
-- forwarded to its engine when v is one of the two newest complete slots;
-- held, with rx_ready low, while v is the slot whose anchors are arriving
-  and that slot is still whole;
-- otherwise dropped and counted: after a core reset or BIST run in
-  mid-slot, for a slot that never arrived, for a slot older than the
-  newest vector accepted before it, and for a tone above 3,275.
+- dropped and counted when its tone is above 3,275 or v is older than the
+  newest slot accepted at the rx port before it, because vectors arrive
+  in slot order;
+- otherwise forwarded to its engine when v is one of the two newest
+  complete slots;
+- otherwise held in the router, with rx_ready low, while v is the slot
+  whose anchors are arriving and that slot is still whole;
+- otherwise dropped and counted, which is the case after a core reset or
+  BIST run in mid-slot and for a slot whose anchors never arrived.
+
+Every vector taken, dropped or not, that is not older than the newest
+slot updates the newest slot that the engines see. A held vector
+therefore frees the banks of older slots, which matters when a slot has
+anchors but no vectors: the next slot's anchors then wait for a bank
+until that slot's first vector has been taken.
 
 Gather
 ------
