@@ -1,0 +1,38 @@
+# FLOORPLAN
+set channel       12.0   ;# um between engines, and the gaps at the corner
+set strip         35.0   ;# um of bus strip above the short arm
+set engine_halo   1.0
+set track_margin  0.128  ;# um, two M7 tracks
+set notch_layers  {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set notch_clearance 0.1
+set fence_west    0.35   ;# of the engine width, channel left to the repeaters
+set fence_strip   0.6    ;# of the strip height, from its south edge
+
+# PINS
+set pin_spacing   2      ;# tracks
+
+# ROUTING
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer  M4
+
+# PLACEMENT
+set place_density 0.60
+# Wires between the engines and the corner run hundreds of microns, which
+# the router takes up to M6 and M7. Their estimate averages M4 to M7 rather
+# than the kit's figure for all signal layers.
+set signal_wire_layers {M4 M5 M6 M7}
+
+# SCAN
+set scan_chains      {clk 7 reg_clk 1}
+set scan_chain_limit 900
+set sync_stages      {stage1 stage2}   ;# register names in the synchronizer wrapper
+set scan_band        10.0   ;# um, width of one pass of a chain
+
+# REPAIR
+set port_buffer   BUFx4_ASAP7_75t_R
+set held_inputs   {scan_en scan_mode}
+set max_fanout    32
+set max_wire_length 150  ;# um between repeaters
+set setup_margin  10     ;# ps
+set repair_modes  {bist}
