@@ -440,8 +440,8 @@ Scan
 ----
 
 Chains stay inside their partition with at most 900 flops each and are
-stitched by location. An engine has 5,767 flops at 6 lanes, so it takes
-8 chains of at most 721. The top holds about 5,900 flops on clk (3,390 in
+stitched by location. An engine has 5,916 flops at 6 lanes, so it takes
+8 chains of 739 or 740. The top holds about 5,900 flops on clk (3,390 in
 the anchor unit and 2,091 in the gather), more than the 5,400 that the
 planned six chains can take, so the first synthesis fixes 7 chains on clk
 and 1 on reg_clk. The top therefore has 72 scan inputs and outputs:
@@ -449,6 +449,11 @@ scan_in[6:0] are the top's clk chains, scan_in[7] its reg_clk chain and
 scan_in[8e + 8 + i] chain i of engine e. SRAM read data is replaced in scan_mode by the
 bank's write data ahead of the read register. Clock gates are kit ICGs
 behind the clock_gate wrapper with scan_en on the test enable.
+
+The kit's scan flop has only an inverted output, and the stitch joins QN
+to the next SI, so every stage inverts. A chain of odd length therefore
+delivers its pattern inverted at scan_out, which the tester derives from
+the chain map's lengths.
 
 Floorplan
 ---------
