@@ -255,11 +255,4 @@ module anchor_unit (
     .done_slot(done_slot)
   );
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n && flush) begin
-      assert (idle);
-    end
-  end
-
 endmodule

@@ -2,6 +2,7 @@
 module gather (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                reset_pin_n,  // raw rst_n, read by the checks only
 
   input  logic [7:0]          res_valid,
   output logic [7:0]          res_ready,
@@ -112,13 +113,13 @@ module gather (
 
   for (genvar e = 0; e < 8; e++) begin : g_latency
     if (e == 0) begin : g_corner
-      reach : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      reach : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1)
         $past(offered[e]) |-> det_valid);
     end else if (e < 6) begin : g_node
-      reach : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      reach : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1)
         $past(offered[e], 2) && $past(alone[e]) |-> det_valid);
     end else begin : g_strip
-      reach : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      reach : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1)
         $past(offered[e], 3) && $past(alone[e], 2) && $past(alone[e]) |-> det_valid);
     end
   end

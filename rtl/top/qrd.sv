@@ -121,6 +121,7 @@ module qrd (
   vector_router u_router (
     .clk(clk),
     .rst_n(core_rst_n),
+    .reset_pin_n(rst_n),
     .rx_valid(rx_valid),
     .rx_ready(rx_ready),
     .rx_data(rx_data),
@@ -157,6 +158,7 @@ module qrd (
   gather u_gather (
     .clk(clk),
     .rst_n(core_rst_n),
+    .reset_pin_n(rst_n),
     .res_valid(res_valid),
     .res_ready(res_ready),
     .res_data(res_data),

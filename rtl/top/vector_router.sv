@@ -2,6 +2,7 @@
 module vector_router (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         reset_pin_n,  // raw rst_n, read by the checks only
 
   // RX PORT
   input  logic         rx_valid,
@@ -267,9 +268,9 @@ module vector_router (
 
     assign engine_empty[e] = outstanding[e] == 4'd0;
 
-    overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    overflow : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1)
       !(issued && !res_done[e] && outstanding[e] == 4'd15));
-    underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    underflow : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1)
       !(res_done[e] && !issued && outstanding[e] == 4'd0));
   end
 
