@@ -1,0 +1,97 @@
+# THREADS
+# Every tool gets a fixed thread count, so that runs repeat exactly and the
+# machine can be shared.
+THREADS := 4
+
+# COMMANDS
+SYNTH_EXE := gatesyn
+PNR_EXE   := laypnr
+SIM_EXE   := poppy
+EQUIV_EXE := eqcheck
+
+PNR   := $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit
+SIM   := $(SIM_EXE) sim --threads $(THREADS)
+EQUIV := $(EQUIV_EXE)
+
+# LIBRARIES
+# Slow corner, LVT and RVT only. SLVT stays out of synthesis so that only
+# timing repair in layout can add it.
+FLOW_HOME    ?= /opt/orfs/flow
+KIT_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VTS    := LVT RVT
+SLOW_LIBS    := $(foreach vt,$(SYNTH_VTS), \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+SRAM_LIB     := $(KIT_LIB_DIR)/fakeram_256x128.lib
+
+# Every flop must be a DFFHQN, which the layout swaps for its scan twin SDFH.
+# DFFHQx4, the falling-edge and set/reset flops and the latches have no such
+# twin. ICG stays barred for inferred gates, and the instantiated ones are kept.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                  DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# SYNTHESIS
+# $(call synthesize,TOP,NETLIST,LIBS,SDC,FILES,BLACKBOXES,RESETS)
+define synthesize
+	rm -rf $(dir $(2))synth
+	mkdir -p $(dir $(2))synth
+	SYNTH_TOP='$(1)' SYNTH_NETLIST='$(2)' SYNTH_WORK='$(dir $(2))synth' \
+	SYNTH_THREADS='$(THREADS)' SYNTH_LIBS='$(3)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_SDC='$(4)' SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' SYNTH_FILES='$(5)' \
+	SYNTH_BLACKBOX='$(6)' SYNTH_RESETS='$(7)' \
+	$(SYNTH_EXE) tools/synth.tcl >$(dir $(2))synth/synth.log 2>&1 \
+	  || { tail -n 30 $(dir $(2))synth/synth.log; rm -f $(2); exit 1; }
+	grep -E '^(cells|registers|area|worst slack)' $(dir $(2))synth/results.txt
+endef
+
+build/qrd_engine/1_synth.v: $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk
+	$(call synthesize,qrd_engine,$@,$(SLOW_LIBS) $(SRAM_LIB),$(ENGINE_SDC),$(ENGINE_RTL),,rst_n)
+
+# The engine is a black box with its ports alone, so paths through its pins
+# are timed against the default guesses for a box.
+build/qrd/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+	$(call synthesize,qrd,$@,$(SLOW_LIBS) $(SRAM_LIB),$(TOP_SDC),$(TOP_RTL),qrd_engine,rst_n reg_rst_n)
+
+# EQUIVALENCE
+# The checker refuses paths through a link and inputs in its own folder, so
+# it runs in the resolved folder with the netlists and hints one level below.
+# The scan outputs are taken off both sides, because the RTL ties them low.
+ENGINE_EQUIV_DIR := build/qrd_engine/equiv
+EQUIV_WALL_S     := 2400
+EQUIV_LIBS       := $(foreach vt,LVT RVT SLVT, \
+                      $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                      $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                      $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                      $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                      $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+                    $(SRAM_LIB)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+$(ENGINE_EQUIV_DIR)/pass: $(ENGINE_PLACED_NETLIST) build/qrd_engine/1_synth.v \
+                          tools/eqcheck/qrd_engine.yaml tools/strip_ports.py
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(SYNTH_EXE) ref --top qrd_engine $(addprefix --lib ,$(SLOW_LIBS) $(SRAM_LIB)) \
+	  --remove-port scan_out -o $(@D)/in/ref.v $(ENGINE_RTL) >$(@D)/ref.log 2>&1 \
+	  || { tail -n 30 $(@D)/ref.log; exit 1; }
+	python3 tools/strip_ports.py scan_out <$(ENGINE_PLACED_NETLIST) >$(@D)/in/net.v
+	cp -r build/qrd_engine/synth/stages $(@D)/in/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' \
+	    -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
+	    tools/eqcheck/qrd_engine.yaml >$(@D)/job.yaml
+	cd $$(realpath $(@D)) && $(EQUIV) --config job.yaml >equiv.log 2>&1; \
+	  status=$$?; tail -n 3 equiv.log; test $$status -eq 0
+	touch $@
+
+# SIMULATION
+# make sim PLUSARGS='+test=workload' runs one test of the top testbench.
+SIM_SEED ?= 1
+sim:
+	$(SIM) --top $(BENCH_TOP) --seed $(SIM_SEED) $(BENCH_FILES) $(PLUSARGS)
+
+.PHONY: sim
