@@ -1,0 +1,104 @@
+SHELL := /bin/bash
+
+# A fresh checkout has no build folder, and a shared machine links it.
+$(shell test -e build || mkdir build)
+
+# DESIGN FILES
+# The sign-off design files are the one list of sources. Synthesis and
+# simulation take their files from there.
+json_value = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2))
+
+ENGINE_RTL  := $(call json_value,designs/qrd_engine.json,files)
+TOP_RTL     := $(call json_value,design.json,files)
+BENCH_TOP   := $(call json_value,design.json,bench top)
+BENCH_FILES := $(TOP_RTL) $(call json_value,design.json,bench files) \
+               tb/fakeram_256x128.sv $(wildcard tb/cells/*.sv)
+
+# CONSTRAINTS
+ENGINE_SDC     := flow/constraints/qrd_engine.sdc
+TOP_SDC        := flow/constraints/qrd.sdc
+SDC_HELPER_DIR := /opt/signoff
+
+# LAYOUT RESULTS
+ENGINE_PLACED_NETLIST := build/qrd_engine/4_place.v
+ENGINE_PLACED_DEF     := build/qrd_engine/4_place.def
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# CI STEPS
+# Flow steps that flow/flow.mk does not define fail, so that CI notices.
+CI_PLACE_TARGET ?= $(ENGINE_PLACED_DEF)
+CI_TARGET_CHECK ?= false
+CI_OUT          := build/signoff/ci
+SIGNOFF         := signoff run -j $(THREADS)
+
+.DEFAULT_GOAL := synth
+
+synth: build/qrd_engine/1_synth.v build/qrd/1_synth.v
+
+# EQUIVALENCE
+equiv: $(ENGINE_EQUIV_DIR)/pass
+
+# CI
+CI_STEPS := ci-check-engine ci-check-top ci-place ci-equiv \
+            ci-early-engine ci-early-top ci-targets
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step </dev/null; then \
+	    passed=$$((passed + 1)); result=PASS; \
+	  else \
+	    failed=$$((failed + 1)); result=FAIL; \
+	  fi; \
+	  echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Each mutant repeats the whole testbench, so the mutants take most of the
+# CI time (about 5 minutes for the engine and 11 for the top).
+CI_CHECKS := lock,design,bench,mutants
+
+ci-check-engine:
+	$(SIGNOFF) signoff/qrd_engine.toml --only $(CI_CHECKS) --out $(CI_OUT)/qrd_engine
+
+ci-check-top:
+	$(SIGNOFF) signoff/qrd.toml --only $(CI_CHECKS) --out $(CI_OUT)/qrd
+
+ci-place:
+	$(MAKE) $(CI_PLACE_TARGET)
+
+ci-equiv: equiv
+
+ci-early-engine: $(ENGINE_PLACED_DEF)
+	$(SIGNOFF) signoff/qrd_engine.toml --early $(ENGINE_PLACED_DEF)
+
+ci-early-top: build/qrd/1_synth.v
+	$(SIGNOFF) signoff/qrd.toml --early build/qrd/1_synth.v
+
+ci-targets:
+	$(CI_TARGET_CHECK)
+
+# SIGN-OFF
+# Both levels are judged even when the engine fails, so that one run lists
+# every open item. The top reads the engine's own report.
+SIGNOFF_LAYOUT ?= build/qrd_engine/6_final.gds build/qrd/6_final.gds
+
+signoff: synth $(SIGNOFF_LAYOUT)
+	status=0; \
+	$(SIGNOFF) signoff/qrd_engine.toml || status=1; \
+	$(SIGNOFF) signoff/qrd.toml || status=1; \
+	exit $$status
+
+lock:
+	signoff lock
+
+validate:
+	signoff validate signoff/qrd_engine.toml
+	signoff validate signoff/qrd.toml
+
+.PHONY: synth equiv ci signoff lock validate $(filter ci-%,$(CI_STEPS))

@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[timing]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "bist"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 3.0
