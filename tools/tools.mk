@@ -95,3 +95,42 @@ sim:
 	$(SIM) --top $(BENCH_TOP) --seed $(SIM_SEED) $(BENCH_FILES) $(PLUSARGS)
 
 .PHONY: sim
+
+# SCAN SHIFT
+# Every chain of the placed netlist at both levels. The top runs with the
+# engine netlist linked in, so that all 72 chains are flushed end to end.
+SCAN_SEED ?= 1
+
+build/scan/%/pass: build/%/4_place.v build/%/scan_chains.csv tests/scan/scan_plan.py \
+                   tests/scan/scan_shifter.sv tests/scan/%_scan_tb.sv
+	@rm -f $@
+	python3 tests/scan/scan_plan.py $* --out $(@D)
+	@$(SIM) -f $(@D)/scan_shift.f --top $*_scan_tb --seed $(SCAN_SEED) -nospecify >$(@D)/sim.log 2>&1; \
+	status=$$?; grep -E '^(scan shift|ERROR)' $(@D)/sim.log || tail -n 20 $(@D)/sim.log; \
+	test $$status -eq 0
+	touch $@
+
+build/scan/qrd/pass: build/qrd_engine/4_place.v build/qrd_engine/scan_chains.csv
+
+scan-shift: build/scan/qrd_engine/pass build/scan/qrd/pass
+
+# SCAN SHIFT ON A BROKEN COPY
+# Engine chains 0 and 2 trade their links at position 300. Both keep their
+# length, so only the data can show the crossing, and the run must fail.
+SCAN_BROKEN := build/scan/broken/crossed
+
+scan-shift-broken: build/qrd_engine/4_place.v build/qrd_engine/scan_chains.csv
+	python3 tests/scan/break_chain.py build/qrd_engine/4_place.v build/qrd_engine/scan_chains.csv \
+	  $(SCAN_BROKEN)/4_place.v --swap 0:300 2:300
+	python3 tests/scan/scan_plan.py qrd_engine --netlist $(SCAN_BROKEN)/4_place.v --out $(SCAN_BROKEN)
+	@$(SIM) -f $(SCAN_BROKEN)/scan_shift.f --top qrd_engine_scan_tb --seed $(SCAN_SEED) -nospecify \
+	  >$(SCAN_BROKEN)/sim.log 2>&1; \
+	status=$$?; grep -E '^ERROR' $(SCAN_BROKEN)/sim.log; \
+	if [ $$status -ne 0 ] && grep -q 'scan chain 0 .*crossed' $(SCAN_BROKEN)/sim.log \
+	    && grep -q 'scan chain 2 .*crossed' $(SCAN_BROKEN)/sim.log; then \
+	  echo "the scan shift failed the crossed chains, as it must"; \
+	else \
+	  echo "the scan shift did not catch the crossed chains"; exit 1; \
+	fi
+
+.PHONY: scan-shift scan-shift-broken
