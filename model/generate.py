@@ -377,18 +377,23 @@ def case_edges():
 
 def case_est_ahead():
     case = Case("est_ahead")
-    running = random_slot(2, "est-ahead-2")
-    next_slot = random_slot(3, "est-ahead-3")
-    held = random_slot(4, "est-ahead-4")
+    running = random_slot(9, "est-ahead-9")
+    next_slot = random_slot(10, "est-ahead-10")
+    held = random_slot(11, "est-ahead-11")
+    following = random_slot(12, "est-ahead-12")
     for slot in (running, next_slot, held):
         case.anchors(slot)
-    case.vectors(vectors_for(running, SYMBOL_ORDER[:480], 5, "est-ahead-y2a"))
-    case.vectors(vectors_for(running, SYMBOL_ORDER[480:492], 5, "est-ahead-y2b"))
-    case.vectors(vectors_for(running, range(8), 6, "est-ahead-y2c"))
-    case.vectors(vectors_for(next_slot, SYMBOL_ORDER[:200], 5, "est-ahead-y3"))
-    case.vectors(vectors_for(running, SYMBOL_ORDER[200:205], 7, "est-ahead-y2d", FATE_DROP))
-    case.vectors(vectors_for(next_slot, SYMBOL_ORDER[200:205], 7, "est-ahead-y3b"))
-    case.vectors(vectors_for(running, SYMBOL_ORDER[205:210], 7, "est-ahead-y2e", FATE_DROP))
+    case.anchors(following, 0, 36)
+    case.vectors(vectors_for(running, SYMBOL_ORDER[:480], 5, "est-ahead-y9a"))
+    case.vectors(vectors_for(running, SYMBOL_ORDER[480:492], 5, "est-ahead-y9b"))
+    case.vectors(vectors_for(running, range(8), 6, "est-ahead-y9c"))
+    case.vectors(vectors_for(next_slot, SYMBOL_ORDER[:200], 5, "est-ahead-y10a"))
+    case.vectors(vectors_for(running, SYMBOL_ORDER[200:205], 7, "est-ahead-y9d", FATE_DROP)
+                 + vectors_for(next_slot, SYMBOL_ORDER[200:205], 7, "est-ahead-y10b")
+                 + vectors_for(running, SYMBOL_ORDER[205:210], 7, "est-ahead-y9e", FATE_DROP))
+    case.vectors(vectors_for(next_slot, SYMBOL_ORDER[:16], 8, "est-ahead-y10c"))
+    case.vectors(vectors_for(held, SYMBOL_ORDER[:96], 8, "est-ahead-y11a"))
+    case.vectors(vectors_for(held, SYMBOL_ORDER[96:192], 8, "est-ahead-y11b"))
     return case
 
 

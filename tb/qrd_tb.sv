@@ -694,6 +694,30 @@ module qrd_tb;
     repeat (4) @(negedge reg_clk);
   endtask
 
+  // One BIST run with a bit of one SRAM stuck for the given number of
+  // cycles after the start, or for the whole run when cycles is 0; the run
+  // must flag that SRAM alone.
+  task automatic bist_with_fault(int macro, int bit_index, bit value, int cycles, string what);
+    longint closed;
+    sram_fault_pkg::stuck_bit = bit_index;
+    sram_fault_pkg::stuck_value = value;
+    if (cycles == 0) sram_fault_pkg::stuck_macro = macro;
+    start_bist(what);
+    if (cycles > 0) begin
+      sram_fault_pkg::stuck_macro = macro;
+      fork
+        begin
+          repeat (cycles) @(negedge clk);
+          sram_fault_pkg::stuck_macro = -1;
+        end
+      join_none
+    end
+    wait_bist_end(closed, what);
+    sram_fault_pkg::stuck_macro = -1;
+    expect_status(32'h4, 32'he, what);
+    expect_register(REG_BIST_FAIL, 32'h1 << macro, 32'hffff_ffff, what);
+  endtask
+
   // Writes the BIST start and checks that the run began.
   task automatic start_bist(string what);
     reg_write_register(REG_CONTROL, 32'h1);
@@ -1114,7 +1138,7 @@ module qrd_tb;
   task automatic run_bist();
     longint closed;
     longint first_run;
-    watchdog(200000);
+    watchdog(300000);
     expect_status(32'h1, 32'hf, "STATUS before BIST");
 
     // clean run, with a refused start while busy
@@ -1129,17 +1153,25 @@ module qrd_tb;
     $display("FIGURE bist_cycles %0d", first_run);
     if (closed < 5120) fail($sformatf("BIST run of %0d cycles is shorter than March C-", closed));
 
-    // one stuck bit in each SRAM in turn
+    // one stuck bit in each SRAM in turn, for the whole run
     for (int m = 0; m < 16; m++) begin
-      sram_fault_pkg::stuck_macro = m;
-      sram_fault_pkg::stuck_bit = (37 * m + 5) % 128;
-      sram_fault_pkg::stuck_value = m[0];
-      start_bist($sformatf("BIST with SRAM %0d stuck", m));
-      wait_bist_end(closed, $sformatf("BIST with SRAM %0d stuck", m));
-      expect_status(32'h4, 32'he, $sformatf("BIST with SRAM %0d stuck", m));
-      expect_register(REG_BIST_FAIL, 32'h1 << m, 32'hffff_ffff, $sformatf("BIST with SRAM %0d stuck", m));
+      bist_with_fault(m, (37 * m + 5) % 128, m[0], 0, $sformatf("BIST with SRAM %0d stuck", m));
     end
-    sram_fault_pkg::stuck_macro = -1;
+
+    // A bit that fails only during the solid background, the first 2,560
+    // operations, must be flagged as well. Engine 0 takes both values on an
+    // even and an odd bit of each bank, the other engines one of the four.
+    for (int k = 0; k < 22; k++) begin
+      int m;
+      int combination;
+      int bit_index;
+      m = k < 8 ? k % 2 : k - 6;
+      combination = k < 8 ? k / 2 : (m / 2) % 4;
+      bit_index = (22 * m + 6 + combination % 2) % 128;
+      bist_with_fault(m, bit_index, combination / 2, 1500,
+                      $sformatf("BIST with SRAM %0d failing early, bit %0d stuck at %0d",
+                                m, bit_index, combination / 2));
+    end
     expect_status(32'h5, 32'hf, "STATUS after the BIST runs");
   endtask
 
@@ -1157,34 +1189,58 @@ module qrd_tb;
 
   task automatic run_est_ahead();
     int held;
-    watchdog(500000);
+    watchdog(300000);
     fork
       begin
         send_anchor_segment(0);
         send_anchor_segment(1);
-        send_anchors(anchor_base[2], 15);
+        send_anchor_segment(2);
       end
       begin
-        wait (slot_anchors_sent[2] == ANCHORS);
+        wait (slot_anchors_sent[9] == ANCHORS);
         send_vector_segment(0, 100);
-        wait (slot_anchors_sent[3] == ANCHORS);
+        wait (slot_anchors_sent[10] == ANCHORS);
         repeat (3000) @(negedge clk);
-        held = slot_anchors_sent[4];
-        $display("slot 4 anchors taken while both banks are in use: %0d", held);
+        held = slot_anchors_sent[11];
+        $display("slot 11 anchors taken while both banks are in use: %0d", held);
         if (held > 2) fail($sformatf("est takes %0d anchors of a third slot", held));
         send_vector_segment(1, 100);
-        if (slot_anchors_sent[4] != held) fail("est takes a third slot while the oldest slot runs");
+        if (slot_anchors_sent[11] != held) fail("est takes a third slot while the oldest slot runs");
 
-        // The last vectors of slot 2 read local anchor 0 of engine 0 and
-        // are still queued when slot 3 begins, so the first words of slot 4
-        // must wait for them.
+        // The last vectors of slot 9 read local anchor 0 of engine 0 and
+        // are still queued when slot 10 begins, so the first words of slot
+        // 11 must wait for them.
         send_vector_segment(2);
         send_vector_segment(3, 0, 1'b1);
 
-        // slot 2 is still complete but older than the newest vector
+        // slot 9 is still complete but older than the newest vector
         send_vector_segment(4);
+
+        // Every engine now has the bank of slot 9 free, so slot 11 must
+        // arrive whole before any vector of its own.
+        for (int i = 0; i < 100000 && slot_anchors_sent[11] < ANCHORS; i++) @(negedge clk);
+        if (slot_anchors_sent[11] < ANCHORS) begin
+          fail($sformatf("slot 11 waits at anchor %0d although the banks of slot 9 are free",
+                         slot_anchors_sent[11]));
+        end
+
+        // Slot 10 is still the newest at the rx port, so slot 11 must not
+        // have taken its banks.
         send_vector_segment(5);
+
+        // Once slot 11 is the newest, the first anchors of slot 12 take the
+        // banks of slot 10 in engines 0 and 1, and slot 11 stays readable.
         send_vector_segment(6);
+        fork
+          send_anchor_segment(3);
+        join_none
+        for (int i = 0; i < 20000 && slot_anchors_sent[12] < anchor_count(3); i++) @(negedge clk);
+        if (slot_anchors_sent[12] < anchor_count(3)) begin
+          fail($sformatf("slot 12 waits at anchor %0d although the banks of slot 10 are free",
+                         slot_anchors_sent[12]));
+        end
+        wait_idle("slot 12 anchors");
+        send_vector_segment(7);
       end
     join
     wait_results("est_ahead");
