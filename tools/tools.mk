@@ -134,3 +134,34 @@ scan-shift-broken: build/qrd_engine/4_place.v build/qrd_engine/scan_chains.csv
 	fi
 
 .PHONY: scan-shift scan-shift-broken
+# FOUR-STATE RESET CHECK
+# Every flop and memory starts unknown and the data inputs stay unknown.
+# Both resets are applied and released, and the run fails when a handshake
+# output of the top or of an engine is still unknown after that.
+RESET_X_DIR := build/reset_x
+
+reset-x: $(TOP_RTL) tests/reset_x/reset_x_tb.sv tests/reset_x/reset_x_tb.f
+	@mkdir -p $(RESET_X_DIR)
+	@$(SIM) -f tests/reset_x/reset_x_tb.f --top reset_x_tb >$(RESET_X_DIR)/sim.log 2>&1; \
+	status=$$?; grep -E '^(RESET_X|ERROR|FATAL)' $(RESET_X_DIR)/sim.log || tail -n 20 $(RESET_X_DIR)/sim.log; \
+	test $$status -eq 0 && grep -q '^RESET_X PASS' $(RESET_X_DIR)/sim.log
+
+# FOUR-STATE RESET CHECK ON A BROKEN COPY
+# The BIST busy flag loses its reset, which leaves est_ready and rx_ready
+# unknown, and the run must fail.
+RESET_X_BROKEN := $(RESET_X_DIR)/broken
+
+reset-x-broken:
+	@mkdir -p $(RESET_X_BROKEN)
+	sed '0,/^      busy <= 1.b0;$$/{//d}' rtl/top/bist_controller.sv >$(RESET_X_BROKEN)/bist_controller.sv
+	sed 's|^rtl/top/bist_controller.sv$$|$(RESET_X_BROKEN)/bist_controller.sv|' tests/reset_x/reset_x_tb.f \
+	  >$(RESET_X_BROKEN)/reset_x_tb.f
+	@$(SIM) -f $(RESET_X_BROKEN)/reset_x_tb.f --top reset_x_tb >$(RESET_X_BROKEN)/sim.log 2>&1; \
+	status=$$?; grep -m 3 -E '^(ERROR|FATAL)' $(RESET_X_BROKEN)/sim.log; \
+	if [ $$status -ne 0 ] && grep -q 'RESET_X FAIL.*est_ready x rx_ready x' $(RESET_X_BROKEN)/sim.log; then \
+	  echo "the reset check failed the copy without the busy reset, as it must"; \
+	else \
+	  echo "the reset check did not catch the missing busy reset"; exit 1; \
+	fi
+
+.PHONY: reset-x reset-x-broken
