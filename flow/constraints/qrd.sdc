@@ -85,8 +85,8 @@ set core_scan_out [get_ports $core_scan_out]
 
 set est_inputs [get_ports {est_valid est_data* est_last est_rb* est_slot*}]
 set rx_inputs  [get_ports {rx_valid rx_data* rx_tone* rx_symbol* rx_slot*}]
-set core_inputs [concat [get_ports {rst_n scan_en scan_mode}] [get_ports $core_scan_in]]
-set port_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr* reg_wdata* scan_in[7]}]
+set core_inputs [concat [get_ports {scan_en scan_mode}] [get_ports $core_scan_in]]
+set port_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[7]}]
 set port_outputs [get_ports {reg_ack reg_rdata* scan_out[7]}]
 
 set_input_delay {*}$core -max $est_budget $est_inputs
@@ -108,7 +108,13 @@ set_output_delay {*}$port -min 0 $port_outputs
 # RESETS
 # rst_n and reg_rst_n are asynchronous and only enter the first stage of
 # their reset synchronizers. Their paths are bounded at one period of their
-# own clock and have no hold check.
+# own clock and have no hold check. Their input delays name no reference
+# pin, because the bound ignores clock latency and a reference pin would
+# bring the whole tree's latency into the bound again.
+set_input_delay -clock clk -max [expr {0.4 * $period}] [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock reg_clk -max [expr {0.4 * $reg_period}] [get_ports reg_rst_n]
+set_input_delay -clock reg_clk -min 0 [get_ports reg_rst_n]
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n]
@@ -128,3 +134,24 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to $to_core
 set_false_path -hold -from [get_clocks reg_clk] -to $to_core
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $to_port
 set_false_path -hold -from [get_clocks clk] -to $to_port
+
+# SCAN PORTS AT SPEED
+# The chains shift only in the shift mode, at 10 ns. In func and bist
+# scan_en is held at 0, so a scan input changes no register, and the tester
+# samples no scan output. Setup on these ports is not timed in these two
+# modes, and hold stays timed as on every clocked port.
+if {$mode ne "shift"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}
+
+# SCAN ENABLE OF THE REG_CLK CHAIN
+# scan_en also reaches the registers of the reg_clk chain, which shift on
+# reg_clk. It takes a second input delay on reg_clk for them, and the delay
+# on clk does not reach them, since the two clocks are asynchronous.
+if {$mode eq "shift"} {
+  set_input_delay {*}$port -add_delay -max [expr {0.4 * $reg_period}] [get_ports scan_en]
+  set_input_delay {*}$port -add_delay -min 0 [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}

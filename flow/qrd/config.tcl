@@ -10,11 +10,20 @@ set fence_strip   0.6    ;# of the strip height, from its south edge
 
 # PINS
 set pin_spacing   2      ;# tracks
+set pin_inset     0.1    ;# um between a detector pin and the notch edge
+
+# BUMPS
+set bump_layer    M9
+set bump_pitch    50.0   ;# um between bumps of one net
+set bump_pad      16.0   ;# um
 
 # ROUTING
 set min_signal_layer M2
 set max_signal_layer M7
 set min_clock_layer  M4
+set routing_adjustment 0.0
+set max_repair_overflow 50   ;# gcell edges
+set layer_adjustments  {M7 0.0}
 
 # PLACEMENT
 set place_density 0.60
@@ -36,3 +45,26 @@ set max_fanout    32
 set max_wire_length 150  ;# um between repeaters
 set setup_margin  10     ;# ps
 set repair_modes  {bist}
+set spread_repeaters 1   ;# in lanes across the column
+set lane_margin   1.0    ;# um
+
+# ECO
+set eco_setup_margin 5   ;# ps
+set eco_hold_margin  5   ;# ps
+set eco_reach        50  ;# ps, the largest miss that the ECO repairs
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 20   ;# um
+set max_clock_skew    60   ;# ps between registers of clk, at each corner
+set clock_delay_stages 4    ;# buffers at the root ahead of every sink but the engines
+set clock_delay_cell  BUFx4_ASAP7_75t_L
+set early_clock_masters {qrd_engine}
+set block_clock_lead  15   ;# ps
+set detached_clock_pins {}
+set setup_modes   {func bist}
+set hold_modes    {func bist shift}
+set route_hold_modes {}   ;# hold waits for the routed ECO
+set hold_margin   5      ;# ps

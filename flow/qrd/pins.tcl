@@ -11,15 +11,17 @@ proc place_design_pins {} {
   set gap_y [[odb::dbDoubleProperty_find $block gap_y] getValue]
 
   # DETECTOR
-  # Each pin is drawn by hand on the tracks, reaching 0.4 um into the die
-  # from the notch edge, because place_pins keeps off the notch edges.
+  # Each pin is drawn by hand on the tracks, 0.4 um long, because place_pins
+  # keeps off the notch edges. The router takes the notch for an obstruction
+  # and flags a pin that touches it, so every pin ends pin_inset short of
+  # the notch edge.
   set detector [lsort -dictionary [port_names {det_valid det_ready det_data*}]]
   set placed 0
   foreach layer {M4 M6} {
     foreach y [track_positions $layer [expr {$notch_y + 0.3}] [expr {$notch_y + $gap_y - 0.3}]] {
       if {$placed == [llength $detector]} break
       place_pin -pin_name [lindex $detector $placed] -layer $layer \
-        -location [list [expr {$notch_x - 0.2}] $y] -pin_size [list 0.4 [layer_width $layer]]
+        -location [list [expr {$notch_x - $::pin_inset - 0.2}] $y] -pin_size [list 0.4 [layer_width $layer]]
       incr placed
     }
   }
@@ -27,12 +29,12 @@ proc place_design_pins {} {
   foreach name [lrange $detector $placed end] x $column {
     if {$name eq ""} break
     place_pin -pin_name $name -layer M5 \
-      -location [list $x [expr {$notch_y - 0.2}]] -pin_size [list [layer_width M5] 0.4]
+      -location [list $x [expr {$notch_y - $::pin_inset - 0.2}]] -pin_size [list [layer_width M5] 0.4]
   }
 
   # WEST AND SOUTH
   set_io_pin_constraint -pin_names [port_names {clk rst_n est_* rx_*}] -region left:1-[expr {$notch_y - 1}]
-  set_io_pin_constraint -pin_names [port_names {reg_* scan_*}] -region bottom:1-[expr {$notch_x + $gap_x}]
+  set_io_pin_constraint -pin_names [port_names {reg_* scan_*}] -region bottom:1-[expr {$notch_x + $gap_x - 1}]
   place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance $::pin_spacing -min_distance_in_tracks \
     -exclude top:* -exclude right:*
 }

@@ -12,6 +12,9 @@ set pin_layers    {M5}
 set min_signal_layer M2
 set max_signal_layer M6
 set min_clock_layer  M4
+set routing_adjustment 0.25
+set max_repair_overflow 50   ;# gcell edges
+set layer_adjustments  {}
 
 # PLACEMENT
 set place_density 0.64
@@ -29,3 +32,23 @@ set max_fanout    32
 set max_wire_length 0    ;# um, no bound
 set setup_margin  10     ;# ps
 set repair_modes  {bist}
+set spread_repeaters 0
+
+# ECO
+set eco_setup_margin 5   ;# ps
+set eco_hold_margin  5   ;# ps
+set eco_reach        50  ;# ps, the largest miss that the ECO repairs
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 20   ;# um
+set max_clock_skew    30   ;# ps between registers of clk, at each corner
+set clock_delay_stages 0
+set early_clock_masters {}
+set detached_clock_pins {fakeram_256x128 clk}   ;# hung on the register tree after it is built
+set setup_modes   {func bist}
+set hold_modes    {func bist shift}
+set route_hold_modes {func bist shift}
+set hold_margin   10     ;# ps, flat timing reads 4 to 6 ps worse than the block alone

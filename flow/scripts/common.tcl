@@ -9,9 +9,21 @@ proc fail {message} {
 }
 
 # LIBRARIES AND DATABASE
+# From the clock tree on, hold is repaired at the fast corner too, so those
+# stages get the fast libraries beside the slow ones.
 proc read_libraries {} {
+  if {![info exists ::env(FAST_LIBS)]} {
+    foreach lib $::env(LIBS) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners slow fast
   foreach lib $::env(LIBS) {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
   }
 }
 
@@ -44,6 +56,96 @@ proc set_parasitic_model {} {
   if {[info exists ::signal_wire_layers]} {
     set_wire_rc -signal -layers $::signal_wire_layers
   }
+}
+
+# The timer sees an extraction only through a SPEF file.
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# Routed stages are extracted, the others estimated from their placement.
+proc set_stage_parasitics {stage} {
+  set_parasitic_model
+  if {[string match 6_* $stage] && $stage ne "6_1_global_route"} {
+    file mkdir $::results/parasitics
+    extract_for_timing $::results/parasitics/$stage.spef
+  } elseif {$stage eq "6_1_global_route"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# CLOCK LATENCY
+# A clock pin's latency is taken midway between its early and late rising
+# arrival at one corner, as the port budgets take it.
+proc clock_latency {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2}
+}
+
+proc spread {values} {
+  set sorted [lsort -real $values]
+  list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end]
+}
+
+# Latencies of the registers of clk, leaving out clock gates and macros.
+proc register_latencies {corner} {
+  set times {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if {![regexp {^(SDF|DFF)} $cell]} continue
+    set time [clock_latency $pin $corner]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return $times
+}
+
+# Insertion delay inside each hardened block, from its Liberty view: the
+# mean of its shortest and longest clock tree path, at the slew that the
+# block's clock pin sees.
+proc table_value {text kind slew} {
+  set at [string first "timing_type : $kind;" $text]
+  if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)[^"]*"([^"]+)"} $text -> template values]} {
+    return ""
+  }
+  set at [string first "lu_table_template($template)" $text]
+  if {$at < 0 || ![regexp -start $at {index_1\("([^"]+)"} $text -> index]} {
+    return ""
+  }
+  set slews [split $index ,]
+  set delays [split $values ,]
+  for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
+  lassign [lrange $slews $i-1 $i] s0 s1
+  lassign [lrange $delays $i-1 $i] d0 d1
+  expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}
+}
+
+proc block_insertion {master corner slew} {
+  set variable [expr {$corner eq "fast" ? "FAST_LIBS" : "LIBS"}]
+  foreach lib $::env($variable) {
+    if {![string match *${master}_*.lib [file tail $lib]]} continue
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set early [table_value $text min_clock_tree_path $slew]
+    set late [table_value $text max_clock_tree_path $slew]
+    if {$early ne "" && $late ne ""} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  return ""
+}
+
+proc scene_names {} {
+  lmap scene [sta::scenes] { $scene name }
 }
 
 # CONSTRAINTS
@@ -83,7 +185,21 @@ proc read_constraints {{file ""}} {
       return $found
     }]
   }
+  # Reading another mode's constraints in the same session replaces clocks,
+  # delays and exceptions, but a case value that the new mode leaves out
+  # would stay from the old one. Those values are taken off first.
+  if {[info exists ::case_pins] && [llength $::case_pins]} {
+    unset_case_analysis $::case_pins
+  }
+  set ::case_pins {}
+  rename ::set_case_analysis ::sdc_set_case_analysis
+  proc ::set_case_analysis {value objects} {
+    lappend ::case_pins {*}$objects
+    ::sdc_set_case_analysis $value $objects
+  }
   set failed [catch {read_sdc $file} message]
+  rename ::set_case_analysis {}
+  rename ::sdc_set_case_analysis ::set_case_analysis
   foreach query $queries {
     rename ::$query {}
     rename ::sdc_$query ::$query
@@ -96,10 +212,32 @@ proc read_constraints {{file ""}} {
   }
 }
 
+proc report_corner_slacks {} {
+  foreach corner [scene_names] {
+    foreach side {max min} {
+      report_checks -path_delay $side -scenes $corner -format end
+    }
+  }
+  report_tns
+}
+
+# Once the port delays hang on a register of the tree, the timer lists an
+# input that drives nothing (reg_wdata[31:1], which the register file does
+# not read) as an unconstrained endpoint. Such ports are left out.
 proc check_constraints {} {
   with_output_to_variable text {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
   }
+  set block [ord::get_db_block]
+  set kept {}
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} continue
+    if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints} $line]} continue
+    lappend kept $line
+  }
+  set text [join $kept \n]
   if {[string trim $text] ne ""} {
     puts $text
     fail "constraints leave paths open"
@@ -167,6 +305,162 @@ proc check_macros {} {
     }
     lappend boxes [list $name $x1 $y1 $x2 $y2]
   }
+}
+
+# REPEATER LANES
+# Repair strings the long buses between the column and the corner with
+# repeaters straight along their path. Most of these buses start and end
+# in the east of the column, and over 2,000 wires then had to leave a 34 um
+# stretch of the channel above e0, where the top has only M7 over the
+# engines. Every chain of repeaters in the column channels gets a lane of
+# its own instead: the chains, ordered by their mean x, are spread evenly
+# across the column, and each repeater moves to its chain's lane. The wires
+# then run straight over the engines and jog only at their ends. Buffers at
+# an engine pin stay where they are. Later repairs would pull the repeaters
+# back onto the straight path, so a repeater in its lane is dont-touch, and
+# later stages give lanes only to the repeaters that they add.
+proc touches_block {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc is_repeater {inst} {
+  expr {[string match BUF* [[$inst getMaster] getName]] && ![touches_block $inst]}
+}
+
+proc driver_inst {inst} {
+  set net [[$inst findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A repeater one of whose wires leaves its channel for the next one.
+proc crosses_engine {inst y1 y2 reach} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      set y [lindex [[$other getInst] getLocation] 1]
+      if {$y < $y1 - $reach || $y > $y2 + $reach} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The cell or port at the start of a repeater's chain.
+proc chain_source {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_inst $inst]
+    if {$driver eq "" || ![is_repeater $driver]} {
+      return [expr {$driver eq "" ? "port [[[$inst findITerm A] getNet] getName]" : [$driver getName]}]
+    }
+    set inst $driver
+  }
+  return [$inst getName]
+}
+
+# The channels between the column's engines and the gap above the corner,
+# as {y1 y2} in database units, and the column's width.
+proc column_channels {} {
+  set column {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [lindex [$inst getOrigin] 0] == 0} {
+      set box [$inst getBBox]
+      lappend column [list [$box yMin] [$box yMax] [$box xMax]]
+    }
+  }
+  set column [lsort -integer -index 0 $column]
+  set bands [list [list [expr {[lindex $column 0 0] - [ord::microns_to_dbu $::channel]}] [lindex $column 0 0]]]
+  for {set i 1} {$i < [llength $column]} {incr i} {
+    lappend bands [list [lindex $column $i-1 1] [lindex $column $i 0]]
+  }
+  list $bands [lindex $column 0 2]
+}
+
+proc band_of {inst bands} {
+  set y [lindex [$inst getLocation] 1]
+  foreach band $bands {
+    if {$y >= [lindex $band 0] && $y < [lindex $band 1]} {
+      return $band
+    }
+  }
+  return ""
+}
+
+# Repeaters in a column channel whose wires reach another channel, and
+# that have no lane yet.
+proc lane_candidates {bands} {
+  set reach [ord::microns_to_dbu $::channel]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set band [band_of $inst $bands]
+    if {$band eq "" || ![is_repeater $inst]} continue
+    if {[$inst isDoNotTouch]} continue
+    if {[crosses_engine $inst {*}$band $reach]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc place_repeater_lanes {{thin 0}} {
+  lassign [column_channels] bands width
+
+  # Repair often leaves two or three repeaters in a row at one spot of a
+  # channel. With thin set, before any hold repair, the first of such a
+  # pair is taken out, so that a chain keeps one repeater a channel.
+  set spare {}
+  foreach inst [expr {$thin ? [lane_candidates $bands] : {}}] {
+    set driver [driver_inst $inst]
+    if {$driver eq "" || ![is_repeater $driver] || [band_of $driver $bands] ne [band_of $inst $bands]} continue
+    set output [[$driver findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 2 && ![llength [$output getBTerms]] && ![$driver isDoNotTouch]} {
+      lappend spare [$driver getName]
+    }
+  }
+  if {[llength $spare]} {
+    remove_buffers {*}[lsort -unique $spare]
+  }
+
+  set chains {}
+  foreach inst [lane_candidates $bands] {
+    dict lappend chains [chain_source $inst] $inst
+  }
+  set order {}
+  dict for {source members} $chains {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [$inst getLocation] 0]
+    }
+    lappend order [list [expr {$sum / [llength $members]}] $source]
+  }
+  set margin [ord::microns_to_dbu $::lane_margin]
+  set count [llength $order]
+  set index 0
+  foreach pair [lsort -integer -index 0 $order] {
+    set lane [expr {$margin + int(($index + 0.5) * ($width - 2 * $margin) / double($count))}]
+    foreach inst [dict get $chains [lindex $pair 1]] {
+      set y [lindex [$inst getLocation] 1]
+      $inst setLocation $lane $y
+      $inst setDoNotTouch 1
+    }
+    incr index
+  }
+  puts "repeater lanes: [llength [lsort -unique $spare]] repeaters taken out, $count chains, [llength [concat {*}[dict values $chains]]] repeaters"
 }
 
 # ROUTING LAYERS

@@ -25,17 +25,27 @@ foreach port [get_ports $held_inputs] {
 # The fanout bound gives scan_en, the resets and the enables a buffer tree.
 set_max_fanout $max_fanout [current_design]
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $setup_margin
 
 # The BIST mode frees paths that func holds still, so setup is repaired in
 # it too, and the flow's func constraints are read back after.
-foreach mode $repair_modes {
-  set ::SIGNOFF_MODE $mode
+proc repair_setup {} {
+  repair_timing -setup -setup_margin $::setup_margin
+  foreach mode $::repair_modes {
+    set ::SIGNOFF_MODE $mode
+    read_constraints
+    repair_timing -setup -setup_margin $::setup_margin
+  }
+  unset ::SIGNOFF_MODE
   read_constraints
-  repair_timing -setup -setup_margin $setup_margin
 }
-unset ::SIGNOFF_MODE
-read_constraints
+repair_setup
+
+# REPEATER LANES
+if {$spread_repeaters} {
+  place_repeater_lanes 1
+  estimate_parasitics -placement
+  repair_setup
+}
 
 # LEGALIZE
 detailed_placement

@@ -1,0 +1,30 @@
+source $::env(FLOW_DIR)/scripts/common.tcl
+
+load_stage 6_3_eco
+set_parasitic_model
+
+# FILL
+# Plain fillers only, of every threshold, since the filler next to a cell
+# must carry its implant. The decap cells carry M1 obstructions that routed
+# wires may already cross.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+connect_supplies
+if {[catch {check_placement -verbose -report_file_name $results/6_final_legality.rpt} message]} {
+  fail "placement is not legal: $message"
+}
+check_macros
+check_supplies
+
+# ROUTING CHECK
+drt::check_drc -output_file $results/reports/6_final_drc.rpt
+set file [open $results/reports/6_final_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+puts "router violations: $violations"
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+save_stage 6_final -verilog
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/6_final.spef
