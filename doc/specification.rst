@@ -371,10 +371,16 @@ cycle it is offered, and a node moves one result every two cycles.
      - P34, P12, e0, P5, into the det register
      - corner
 
+The final stage registers its grant before the transfer, because the
+valids come from both ends of the L and the grant selects all 416 data
+bits. A sender holds its valid and data until its ready, so the registered
+grant still names a waiting input. The final stage moves one result every
+two cycles, against one needed every 5.4 cycles.
+
 From the cycle in which an engine's result register is valid, the result
-reaches det_valid three cycles later for e6 and e7 (P67, P5 and the det
-register), two for e1 to e5 and one for e0 when nothing contends, within
-the limit of 4.
+reaches det_valid four cycles later for e6 and e7 (P67, P5, the grant and
+the det register), three for e1 to e5 and two for e0 when nothing contends,
+within the limit of 4.
 
 Memory BIST
 -----------
@@ -385,7 +391,9 @@ down r1 w0; r0) with a solid and a checkerboard background, 2 x 10 x 256 =
 bit is value XOR (checkerboard AND (bit index XOR address) bit 0). The
 command bus is registered once per arm of the L and again inside each
 engine. Each collar compares its own SRAM's read data in the access cycle
-and keeps a sticky fail flag. A run takes about 5,150 cycles.
+and keeps a sticky fail flag. The controller registers the 16 flags once
+on their way from the L and reads them at the end of the 16-cycle drain. A
+run takes about 5,150 cycles.
 
 Clocks, resets and modes
 ------------------------

@@ -56,6 +56,7 @@ module bist_controller (
   logic       command_value;
   logic [7:0] command_addr;
   logic       command_clear;
+  logic [15:0] fail_seen;   // collar flags, registered once on their way from the L
 
   // START
   // A transfer on est or rx in this cycle makes the block not idle
@@ -73,6 +74,12 @@ module bist_controller (
     end else begin
       flush <= accept;
     end
+  end
+
+  // The collars' sticky flags come from the far ends of both arms, so they
+  // take one register on the way. The drain covers that cycle.
+  always_ff @(posedge clk) begin
+    fail_seen <= bist_fail;
   end
 
   // SEQUENCE
@@ -103,7 +110,7 @@ module bist_controller (
       if (busy && finish) begin
         busy <= 1'b0;
         done <= 1'b1;
-        fail <= bist_fail;
+        fail <= fail_seen;
       end
     end
   end

@@ -98,8 +98,8 @@ module gather (
 
   // CONTENTION-FREE LATENCY
   // With the tree empty and no other engine offering, a result reaches
-  // det_valid one cycle after it is offered for e0, two for e1 to e5 and
-  // three for e6 and e7.
+  // det_valid two cycles after it is offered for e0, or one if the final
+  // stage had already granted it, three for e1 to e5 and four for e6 and e7.
   logic [7:0] alone;
   logic [7:0] offered;
 
@@ -114,13 +114,13 @@ module gather (
   for (genvar e = 0; e < 8; e++) begin : g_latency
     if (e == 0) begin : g_corner
       reach : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1)
-        $past(offered[e]) |-> det_valid);
+        $past(offered[e], 2) |-> det_valid || $past(det_valid));
     end else if (e < 6) begin : g_node
       reach : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1)
-        $past(offered[e], 2) && $past(alone[e]) |-> det_valid);
+        $past(offered[e], 3) && $past(alone[e], 2) |-> det_valid);
     end else begin : g_strip
       reach : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1)
-        $past(offered[e], 3) && $past(alone[e], 2) && $past(alone[e]) |-> det_valid);
+        $past(offered[e], 4) && $past(alone[e], 3) && $past(alone[e], 2) |-> det_valid);
     end
   end
 

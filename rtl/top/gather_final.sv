@@ -14,8 +14,9 @@ module gather_final #(
   output logic [WIDTH-1:0]      det_data
 );
 
-  logic [1:0]       last;    // input granted last
+  logic [1:0]       last;      // input granted last
   logic [3:0]       grant;
+  logic [3:0]       granted;   // registered grant, held until its transfer
   logic             found;
   logic [1:0]       candidate;
   logic             take;
@@ -35,13 +36,29 @@ module gather_final #(
     end
   end
 
-  assign in_ready = det_valid ? 4'b0000 : grant;
+  // The grant is registered before the transfer, because the valids come
+  // from the far ends of the L and the select fans out to every data bit.
+  // A sender holds its valid and data until its ready, so the registered
+  // grant still names a waiting input.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted <= 4'b0000;
+      last <= 2'd3;
+    end else if (take) begin
+      granted <= 4'b0000;
+      last <= {granted[3] | granted[2], granted[3] | granted[1]};
+    end else if (granted == 4'b0000) begin
+      granted <= grant;
+    end
+  end
+
+  assign in_ready = det_valid ? 4'b0000 : granted;
   assign take = |(in_valid & in_ready);
 
   always_comb begin
     selected = '0;
     for (int i = 0; i < 4; i++) begin
-      selected = selected | ({WIDTH{grant[i]}} & in_data[i]);
+      selected = selected | ({WIDTH{granted[i]}} & in_data[i]);
     end
   end
 
@@ -49,10 +66,8 @@ module gather_final #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       det_valid <= 1'b0;
-      last <= 2'd3;
     end else if (take) begin
       det_valid <= 1'b1;
-      last <= {grant[3] | grant[2], grant[3] | grant[1]};
     end else if (det_ready) begin
       det_valid <= 1'b0;
     end
@@ -65,5 +80,9 @@ module gather_final #(
       det_data <= selected;
     end
   end
+
+  // CHECKS
+  held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    |granted |-> |(in_valid & granted));
 
 endmodule
