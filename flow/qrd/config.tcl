@@ -7,6 +7,7 @@ set notch_layers  {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set notch_clearance 0.1
 set fence_west    0.35   ;# of the engine width, channel left to the repeaters
 set fence_strip   0.6    ;# of the strip height, from its south edge
+set fence_final   50.0   ;# um, square of the final gather stage in the inner corner
 
 # PINS
 set pin_spacing   2      ;# tracks

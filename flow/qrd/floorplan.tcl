@@ -93,7 +93,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # GATHER NODES
 # Each merge node sits where its two inputs meet: P34 and P12 in the column
 # channels between the engines they merge, P67 over e6 and e7 and P5 over e5
-# and e6 in the strip. A fence takes the node's registers, found by name, and
+# and e6 in the strip. The final stage sits in the inner corner beside the
+# detector pins, because the placer otherwise pulls its det register and
+# select gates up the column towards P12 and P34, and the select then
+# crosses the column twice. A fence takes the node's registers, found by name, and
 # the gates that serve those registers alone. Other cells may not enter a
 # fence, so each leaves the west part of its channel, under the anchor and
 # vector pins, and the top of the strip to the bus repeaters.
@@ -181,6 +184,8 @@ fence p34 u_gather.u_p34.* $node_west [expr {$ch34_bottom + $engine_halo}] $engi
 fence p12 u_gather.u_p12.* $node_west [expr {$ch12_bottom + $engine_halo}] $engine_width [expr {$ch12_top - $engine_halo}]
 fence p5  u_gather.u_p5.*  $e5_left $strip_bottom $e6_middle $strip_fence_top
 fence p67 u_gather.u_p67.* $e6_middle $strip_bottom $e7_right $strip_fence_top
+fence final u_gather.u_final.* [expr {$corner_width - $fence_final}] [expr {$corner_height - $fence_final}] \
+  $corner_width $corner_height
 
 # PINS
 place_design_pins
