@@ -92,11 +92,23 @@ class Slot:
             perm = register.update(rb, H)
             self.words.append(anchor.anchor_words(H, perm))
 
-    def result(self, tone, symbol, y):
+    def result(self, tone, symbol, y, read=None):
+        """The result of a vector; read, if given, maps the seven words of an
+        anchor to the words that the engine reads from its SRAM."""
         engine_index, local, weight = router.route(tone)
         k = router.ANCHORS_PER_ENGINE * engine_index + local
+        words_a = self.words[k]
         words_b = self.words[k + 1] if weight else None
-        return engine.engine_result(self.words[k], words_b, weight, y, tone, symbol)
+        if read is not None:
+            words_a = read(words_a)
+            words_b = read(words_b) if words_b is not None else None
+        return engine.engine_result(words_a, words_b, weight, y, tone, symbol)
+
+
+def stuck_read(bit, value):
+    """Every word read with one bit stuck, as the SRAM model's fault gives."""
+    mask = 1 << bit
+    return lambda words: [(word | mask) if value else (word & ~mask) for word in words]
 
 
 def random_slot(number, seed, orders=None):
@@ -158,7 +170,7 @@ def random_y(rng, extreme=False):
     return [(random_value(rng, bits), random_value(rng, bits)) for _ in range(4)]
 
 
-def vectors_for(slot, tones, symbol, seed, fate=FATE_RESULT, extreme_every=0):
+def vectors_for(slot, tones, symbol, seed, fate=FATE_RESULT, extreme_every=0, read=None):
     rng = random.Random(seed)
     result = []
     for n, tone in enumerate(tones):
@@ -166,7 +178,7 @@ def vectors_for(slot, tones, symbol, seed, fate=FATE_RESULT, extreme_every=0):
         if fate == FATE_DROP or router.route(tone) is None:
             result.append((FATE_DROP, slot.number, symbol, tone, y, 0))
         else:
-            result.append((FATE_RESULT, slot.number, symbol, tone, y, slot.result(tone, symbol, y)))
+            result.append((FATE_RESULT, slot.number, symbol, tone, y, slot.result(tone, symbol, y, read)))
     return result
 
 
@@ -372,6 +384,13 @@ def case_edges():
     tones += range(12 * 238 + 6, 12 * 238 + 18)
     tones += range(12 * 136 - 6, 12 * 136 + 18)
     case.vectors(vectors_for(slot, spread(tones), 13, "edges-y", extreme_every=4))
+
+    # Engine 0 again with bit 30 of its bank 0 reads stuck at 1 (the
+    # testbench sets the SRAM model's fault): rows of Q^H with a norm of 2.0
+    # and more, which need n = 0 in the reciprocal square root.
+    stuck_tones = list(range(0, 6)) + list(range(6, 414, 13))
+    case.vectors(vectors_for(slot, stuck_tones, 12, "edges-y-stuck", extreme_every=5,
+                             read=stuck_read(30, 1)))
     return case
 
 

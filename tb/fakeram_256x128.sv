@@ -49,4 +49,31 @@ module fakeram_256x128 (
     end
   end
 
+  // CHECKS AND OBSERVATION
+  // Reads of words never written since the testbench turned the check on,
+  // and the write data while the testbench watches it.
+  bit written [0:255];
+
+  initial begin
+    for (int i = 0; i < 256; i++) written[i] = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (sram_fault_pkg::check_reads && ce_in === 1'b1) begin
+      if (we_in === 1'b1) begin
+        written[addr_in] = 1'b1;
+      end else if (!written[addr_in]) begin
+        sram_fault_pkg::read_errors++;
+        sram_fault_pkg::read_error_text = $sformatf(
+            "SRAM %0d (engine %0d bank %0d) read at address %0d, which was never written",
+            macro_id, macro_id / 2, macro_id % 2, addr_in);
+      end
+    end
+    if (sram_fault_pkg::watch_write_data && macro_id >= 0 && macro_id < 16
+        && sram_fault_pkg::write_data[macro_id] !== wd_in) begin
+      sram_fault_pkg::write_data[macro_id] = wd_in;
+      sram_fault_pkg::write_data_changes[macro_id]++;
+    end
+  end
+
 endmodule

@@ -174,11 +174,13 @@ module qrd_tb;
 
   // CLOCKS
   // reg_clk starts 1.37 ns late, so its edges never meet those of clk.
+  // While scan_mode is high, clk runs at the 10 ns of the shift mode.
   real period_ns = 1.0;
+  bit  shift_clock = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever #((shift_clock ? 10.0 : period_ns) / 2.0) clk = ~clk;
   end
 
   initial begin
@@ -228,6 +230,8 @@ module qrd_tb;
   longint engine_last_result [ENGINES];
   longint first_accept_cycle = -1;
   longint last_result_cycle = -1;
+  int     scan_results [ENGINES];      // results of the scan windows, which the case files do not hold
+  int     scan_vectors_made = 0;
 
   // est and rx progress, read by the run sequences
   int     anchors_sent = 0;            // whole anchors taken by est
@@ -623,6 +627,16 @@ module qrd_tb;
     reg_abandon = 1'b0;
   endtask
 
+  // The SRAM model counts reads of words that were never written.
+  int sram_read_errors_seen = 0;
+
+  always @(negedge clk) begin
+    if (sram_fault_pkg::check_reads && sram_fault_pkg::read_errors != sram_read_errors_seen) begin
+      sram_read_errors_seen = sram_fault_pkg::read_errors;
+      fail(sram_fault_pkg::read_error_text);
+    end
+  end
+
   task automatic power_on();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -632,6 +646,9 @@ module qrd_tb;
     reg_rst_n = 1'b1;
     repeat (10) @(negedge reg_clk);
     check_reset_outputs = 1'b1;
+    sram_fault_pkg::read_errors = 0;
+    sram_read_errors_seen = 0;
+    sram_fault_pkg::check_reads = 1'b1;
   endtask
 
   // WATCHDOG
@@ -667,9 +684,9 @@ module qrd_tb;
 
   task automatic check_engine_counts(string what);
     for (int e = 0; e < ENGINES; e++) begin
-      if (engine_results[e] != int'(layout[LAYOUT_ENGINE_RESULTS + e])) begin
-        fail($sformatf("%s: engine %0d gave %0d results, the case has %0d",
-                       what, e, engine_results[e], layout[LAYOUT_ENGINE_RESULTS + e]));
+      if (engine_results[e] != int'(layout[LAYOUT_ENGINE_RESULTS + e]) + scan_results[e]) begin
+        fail($sformatf("%s: engine %0d gave %0d results, the case has %0d and the scan windows %0d",
+                       what, e, engine_results[e], layout[LAYOUT_ENGINE_RESULTS + e], scan_results[e]));
       end
     end
   endtask
@@ -725,6 +742,168 @@ module qrd_tb;
       fail($sformatf("%s: est_ready %b rx_ready %b after an accepted BIST start", what, est_ready, rx_ready));
     end
     note_bist_start();
+  endtask
+
+  // RESULT OF A VECTOR WHOSE READS ALL RETURN ONE WORD
+  // The arithmetic of the specification for anchors a = b = w: the orders
+  // agree, the exponents are equal, and a + ((w (b - a) + 2^15) >>> 16) is
+  // a, so each value is the one in w. Every row of Q^H is w, and so are the
+  // two R words, so all four rows share d, s and r.
+  function automatic longint clamp_value(longint value, longint low, longint high);
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
+  function automatic longint word_value(logic [127:0] word, int index);
+    return longint'($signed(word[16 * index +: 16]));
+  endfunction
+
+  // T[i] = round(2^15 / sqrt((i + 0.5) / 32)) = round(2^18 / sqrt(2i + 1)),
+  // exactly: (isqrt(2^38 div (2i + 1)) + 1) div 2.
+  function automatic longint root_table(longint index);
+    longint n;
+    longint x;
+    n = (longint'(1) << 38) / (2 * index + 1);
+    x = longint'($floor($sqrt(real'(n))));
+    while (x * x > n) x--;
+    while ((x + 1) * (x + 1) <= n) x++;
+    return (x + 1) / 2;
+  endfunction
+
+  function automatic void root_model(longint d, output longint s, output longint r);
+    int n;
+    longint m;
+    longint y0;
+    longint t;
+    longint u;
+    longint v;
+    longint y1;
+    n = 0;
+    while ((d << (2 * n)) < (longint'(1) << 15)) n++;
+    m = d << (2 * n);
+    y0 = root_table(m >>> 11);
+    t = (y0 * y0 + (longint'(1) << 14)) >>> 15;
+    u = (m * t + (longint'(1) << 15)) >>> 16;
+    v = 98304 - u;
+    y1 = (y0 * v + (longint'(1) << 15)) >>> 16;
+    if (n == 0) s = (y1 + 2) >>> 2;
+    else if (n == 1) s = (y1 + 1) >>> 1;
+    else s = y1 << (n - 2);
+    s = clamp_value(s, 0, 131071);
+    r = clamp_value((d * s + (longint'(1) << 13)) >>> 14, 0, 131071);
+  endfunction
+
+  function automatic logic [415:0] one_word_result(logic [127:0] w, logic [127:0] y, int tone, int symbol);
+    logic [415:0] result;
+    longint total;
+    longint d;
+    longint s;
+    longint r;
+    longint z_re;
+    longint z_im;
+    longint q_re;
+    longint q_im;
+    longint y_re;
+    longint y_im;
+    longint value;
+    total = 0;
+    for (int i = 0; i < 8; i++) total += word_value(w, i) * word_value(w, i);
+    d = clamp_value((total + (longint'(1) << 13)) >>> 14, 1, 131071);
+    z_re = 0;
+    z_im = 0;
+    for (int k = 0; k < 4; k++) begin
+      q_re = word_value(w, 2 * k);
+      q_im = word_value(w, 2 * k + 1);
+      y_re = word_value(y, 2 * k);
+      y_im = word_value(y, 2 * k + 1);
+      z_re += q_re * y_re - q_im * y_im;
+      z_im += q_re * y_im + q_im * y_re;
+    end
+    z_re = clamp_value((z_re + (longint'(1) << 13)) >>> 14, -131072, 131071);
+    z_im = clamp_value((z_im + (longint'(1) << 13)) >>> 14, -131072, 131071);
+    root_model(d, s, r);
+    result = '0;
+    // R00 .. R33 and R01, R02 come from word 4, R03 .. R23 from word 5
+    for (int i = 0; i < 16; i++) begin
+      value = clamp_value((word_value(w, i % 8) * r + (longint'(1) << 13)) >>> 14, -32768, 32767);
+      result[16 * i +: 16] = value[15:0];
+    end
+    for (int c = 0; c < 4; c++) begin
+      value = clamp_value((z_re * s + (longint'(1) << 13)) >>> 14, -32768, 32767);
+      result[256 + 32 * c +: 16] = value[15:0];
+      value = clamp_value((z_im * s + (longint'(1) << 13)) >>> 14, -32768, 32767);
+      result[272 + 32 * c +: 16] = value[15:0];
+    end
+    result[391:384] = w[7:0];
+    result[403:392] = tone[11:0];
+    result[407:404] = symbol[3:0];
+    result[415:408] = w[15:8];
+    return result;
+  endfunction
+
+  // SCAN CAPTURE
+  // With scan_mode high and scan_en low every flop captures as in func,
+  // and the read data of each SRAM is replaced by its write data ahead of
+  // the read register. scan_mode is held over whole vectors, so every word
+  // that they read is the write data of their bank, which the SRAM model
+  // reports; no anchor moves meanwhile, so that stays one word. The window
+  // sends per_engine vectors of the given slot, whose anchors are in the
+  // given bank, to every engine, and clk runs at the 10 ns of the shift
+  // mode. A single capture clock is not enough: when the read register is
+  // used depends on the engine's schedule, which the ports do not show.
+  task automatic scan_window(int slot, int bank, int per_engine, string what);
+    logic [127:0] word [ENGINES];
+    int           changes [ENGINES];
+    logic [127:0] y;
+    logic [31:0]  seed;
+    int           first;
+    int           count;
+    int           tone;
+    int           symbol;
+    if (pending_results() > 0) wait_results({what, ": before the scan window"});
+    wait_idle({what, ": before the scan window"});
+    sram_fault_pkg::watch_write_data = 1'b1;
+    @(negedge clk);
+    scan_mode = 1'b1;
+    shift_clock = 1'b1;
+    repeat (4) @(negedge clk);
+    for (int e = 0; e < ENGINES; e++) begin
+      word[e] = sram_fault_pkg::write_data[2 * e + bank];
+      changes[e] = sram_fault_pkg::write_data_changes[2 * e + bank];
+      $display("%s: scan window on SRAM %0d, write data %h", what, 2 * e + bank, word[e]);
+    end
+
+    // One vector of each engine in turn, tones spread over its anchors
+    first = vector_base[SEGMENTS] + scan_vectors_made;
+    count = 0;
+    seed = 32'h1234_5678 ^ (slot << 8) ^ bank;
+    for (int k = 0; k < per_engine; k++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        tone = 408 * e + 6 + (97 * k + 29 * e) % 408;
+        symbol = (k + e) % 14;
+        for (int i = 0; i < 4; i++) begin
+          seed = seed * 32'd1664525 + 32'd1013904223;
+          y[32 * i +: 32] = seed;
+        end
+        if (k == 1) y[31:0] = 32'h8000_7fff;
+        vectors[first + count] = {4'd0, 4'(slot), 4'(symbol), 12'(tone), y,
+                                  one_word_result(word[e], y, tone, symbol)};
+        count++;
+      end
+    end
+    scan_vectors_made += count;
+    send_vectors(first, count);
+    wait_results({what, ": scan window"});
+    for (int e = 0; e < ENGINES; e++) begin
+      if (sram_fault_pkg::write_data_changes[2 * e + bank] != changes[e]) begin
+        fail($sformatf("%s: the write data of SRAM %0d changed in the scan window", what, 2 * e + bank));
+      end
+      scan_results[e] += per_engine;
+    end
+    sram_fault_pkg::watch_write_data = 1'b0;
+    @(negedge clk);
+    scan_mode = 1'b0;
+    shift_clock = 1'b0;
+    repeat (4) @(negedge clk);
   endtask
 
   // RUNS
@@ -1183,6 +1362,21 @@ module qrd_tb;
     send_vector_segment(0);
     wait_results("edges");
     det_ready_percent = 100;
+
+    // Bit 30 of engine 0's bank 0 reads stuck at 1: bit 14 of Q^H[c][0].im
+    // (R11 and R03.im in the R words, nothing in word 6). A row whose entry
+    // lies from 0 to just below 1.0 then has a norm of 2.0 or more, which
+    // takes n = 0 in the reciprocal square root; the factors of an anchor
+    // never give such a norm. The case's results hold the corrupted words.
+    sram_fault_pkg::stuck_bit = 30;
+    sram_fault_pkg::stuck_value = 1'b1;
+    sram_fault_pkg::stuck_macro = 0;
+    send_vector_segment(1);
+    wait_results("edges with a stuck read bit");
+    sram_fault_pkg::stuck_macro = -1;
+
+    // The slot is in bank 0 of every engine.
+    scan_window(12, 0, 2, "edges");
     check_engine_counts("edges");
     check_dropped("edges");
   endtask
@@ -1223,6 +1417,10 @@ module qrd_tb;
           fail($sformatf("slot 11 waits at anchor %0d although the banks of slot 9 are free",
                          slot_anchors_sent[11]));
         end
+
+        // Slot 10, in bank 1 of every engine, read in scan_mode before
+        // slot 11 has a vector.
+        scan_window(10, 1, 2, "est_ahead");
 
         // Slot 10 is still the newest at the rx port, so slot 11 must not
         // have taken its banks.
@@ -1276,6 +1474,7 @@ module qrd_tb;
     for (int e = 0; e < ENGINES; e++) begin
       engine_vectors[e] = 0;
       engine_results[e] = 0;
+      scan_results[e] = 0;
       engine_first_result[e] = 0;
       engine_last_result[e] = 0;
     end
