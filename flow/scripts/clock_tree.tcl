@@ -46,7 +46,7 @@ if {$clock_delay_stages > 0} {
   for {set stage 0} {$stage < $clock_delay_stages} {incr stage} {
     set buffer [odb::dbInst_create $block $master clock_delay_$stage]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block clock_delay_$stage]
+    set net [odb::dbNet_create $block clock_delay_net_$stage]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $buffer setLocation $x $y
@@ -172,7 +172,7 @@ foreach inst [$block getInsts] {
     lassign [centre_of [[$inst findITerm clk] getBBox]] x y
     insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $name/clk] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${label}_clock_delay_$round -net_name ${label}_clock_delay_$round
+      -buffer_name ${label}_clock_delay_$round -net_name ${label}_clock_delay_net_$round
     detailed_placement
     estimate_parasitics -placement
   }
