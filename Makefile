@@ -14,6 +14,18 @@ BENCH_TOP   := $(call json_value,design.json,bench top)
 BENCH_FILES := $(TOP_RTL) $(call json_value,design.json,bench files) \
                tb/fakeram_256x128.sv $(wildcard tb/cells/*.sv)
 
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each input has a stamp with its checksum, which is rewritten only when the
+# checksum changes, so that a touched or checked-out file with the same
+# content leaves the stamp, and every stage behind it, as they were.
+content = $(foreach file,$(1),build/stamps/$(file).sha)
+
+build/stamps/%.sha: %
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d ' ' -f 1 >$@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # CONSTRAINTS
 ENGINE_SDC     := flow/constraints/qrd_engine.sdc
 TOP_SDC        := flow/constraints/qrd.sdc
@@ -25,6 +37,7 @@ ENGINE_PLACED_DEF     := build/qrd_engine/4_place.def
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/checks/checks.mk
 
 # CI STEPS
 # Flow steps that flow/flow.mk does not define fail, so that CI notices.
@@ -61,7 +74,7 @@ ci:
 
 # Each mutant repeats the whole testbench, so the mutants take most of the
 # CI time (about 5 minutes for the engine and 11 for the top).
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 ci-check-engine:
 	$(SIGNOFF) signoff/qrd_engine.toml --only $(CI_CHECKS) --out $(CI_OUT)/qrd_engine
@@ -88,10 +101,17 @@ ci-targets:
 # every open item. The top reads the engine's own report.
 SIGNOFF_LAYOUT ?= build/qrd_engine/6_final.gds build/qrd/6_final.gds
 
-signoff: synth $(SIGNOFF_LAYOUT)
+# The project's own checks run after the command, each to its end, so that
+# one run lists every miss.
+PROJECT_CHECKS ?= scan-shift reset-x flat-timing targets
+
+signoff: synth $(SIGNOFF_LAYOUT) qrd_engine-abstract
 	status=0; \
 	$(SIGNOFF) signoff/qrd_engine.toml || status=1; \
 	$(SIGNOFF) signoff/qrd.toml || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
 	exit $$status
 
 lock:

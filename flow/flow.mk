@@ -63,80 +63,73 @@ endef
 
 # STAGES
 define layout_stages
-$($(1)_DIR)/2_1_floorplan.odb: $($(1)_DIR)/1_synth.v flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl \
-    flow/$(1)/config.tcl flow/constraints/$(1).sdc $(FLOW_SCRIPTS) $($(1)_NEEDS)
+$($(1)_DIR)/2_1_floorplan.odb: $(call content,$($(1)_DIR)/1_synth.v flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/config.tcl flow/constraints/$(1).sdc $(FLOW_SCRIPTS) $($(1)_NEEDS))
 	$$(call layout_step,$(1),2_1_floorplan,flow/$(1)/floorplan.tcl)
 
-$($(1)_DIR)/2_2_scan_swap.odb: $($(1)_DIR)/2_1_floorplan.odb flow/scripts/scan_swap.tcl
+$($(1)_DIR)/2_2_scan_swap.odb: $(call content,$($(1)_DIR)/2_1_floorplan.odb flow/scripts/scan_swap.tcl)
 	$$(call layout_step,$(1),2_2_scan_swap,flow/scripts/scan_swap.tcl)
 
-$($(1)_DIR)/3_pdn.odb: $($(1)_DIR)/2_2_scan_swap.odb flow/$(1)/pdn.tcl
+$($(1)_DIR)/3_pdn.odb: $(call content,$($(1)_DIR)/2_2_scan_swap.odb flow/$(1)/pdn.tcl)
 	$$(call layout_step,$(1),3_pdn,flow/$(1)/pdn.tcl)
 
-$($(1)_DIR)/4_1_global_place.odb: $($(1)_DIR)/3_pdn.odb flow/scripts/global_place.tcl
+$($(1)_DIR)/4_1_global_place.odb: $(call content,$($(1)_DIR)/3_pdn.odb flow/scripts/global_place.tcl)
 	$$(call layout_step,$(1),4_1_global_place,flow/scripts/global_place.tcl)
 
-$($(1)_DIR)/4_2_scan_stitch.odb $($(1)_DIR)/scan_chains.csv &: $($(1)_DIR)/4_1_global_place.odb \
-    flow/scripts/scan_stitch.tcl
+$($(1)_DIR)/4_2_scan_stitch.odb $($(1)_DIR)/scan_chains.csv &: $(call content,$($(1)_DIR)/4_1_global_place.odb flow/scripts/scan_stitch.tcl)
 	$$(call layout_step,$(1),4_2_scan_stitch,flow/scripts/scan_stitch.tcl)
 
-$($(1)_DIR)/4_place.odb $($(1)_DIR)/4_place.def $($(1)_DIR)/4_place.v &: $($(1)_DIR)/4_2_scan_stitch.odb \
-    flow/scripts/detail_place.tcl
+$($(1)_DIR)/4_place.odb $($(1)_DIR)/4_place.def $($(1)_DIR)/4_place.v &: $(call content,$($(1)_DIR)/4_2_scan_stitch.odb flow/scripts/detail_place.tcl)
 	$$(call layout_step,$(1),4_place,flow/scripts/detail_place.tcl)
 
 # CTS_ARGS comes from the tool's own make include, for options of its tree
 # builder that OpenROAD lacks.
-$($(1)_DIR)/5_cts.odb $($(1)_DIR)/5_cts.def &: $($(1)_DIR)/4_place.odb flow/scripts/clock_tree.tcl \
-    flow/$(1)/config.tcl
+$($(1)_DIR)/5_cts.odb $($(1)_DIR)/5_cts.def &: $(call content,$($(1)_DIR)/4_place.odb flow/scripts/clock_tree.tcl flow/$(1)/config.tcl)
 	$$(call layout_step,$(1),5_cts,flow/scripts/clock_tree.tcl,SS,$$(call fast_env,$(1)) CTS_ARGS='$$(CTS_ARGS)')
 
-$($(1)_DIR)/6_1_global_route.odb $($(1)_DIR)/6_1_global_route.def &: $($(1)_DIR)/5_cts.odb \
-    flow/scripts/global_route.tcl
+$($(1)_DIR)/6_1_global_route.odb $($(1)_DIR)/6_1_global_route.def &: $(call content,$($(1)_DIR)/5_cts.odb flow/scripts/global_route.tcl)
 	$$(call layout_step,$(1),6_1_global_route,flow/scripts/global_route.tcl,SS,$$(call fast_env,$(1)))
 
-$($(1)_DIR)/6_2_route.odb $($(1)_DIR)/6_2_route.def &: $($(1)_DIR)/6_1_global_route.odb \
-    flow/scripts/detail_route.tcl
+$($(1)_DIR)/6_2_route.odb $($(1)_DIR)/6_2_route.def &: $(call content,$($(1)_DIR)/6_1_global_route.odb flow/scripts/detail_route.tcl)
 	$$(call layout_step,$(1),6_2_route,flow/scripts/detail_route.tcl,SS,$$(call fast_env,$(1)))
 
-$($(1)_DIR)/6_3_eco.odb $($(1)_DIR)/6_3_eco.def &: $($(1)_DIR)/6_2_route.odb flow/scripts/eco.tcl
+$($(1)_DIR)/6_3_eco.odb $($(1)_DIR)/6_3_eco.def &: $(call content,$($(1)_DIR)/6_2_route.odb flow/scripts/eco.tcl)
 	$$(call layout_step,$(1),6_3_eco,flow/scripts/eco.tcl,SS,$$(call fast_env,$(1)))
 
-$($(1)_DIR)/6_final.odb $($(1)_DIR)/6_final.def $($(1)_DIR)/6_final.v $($(1)_DIR)/6_final.spef &: \
-    $($(1)_DIR)/6_3_eco.odb flow/scripts/final.tcl
+$($(1)_DIR)/6_final.odb $($(1)_DIR)/6_final.def $($(1)_DIR)/6_final.v $($(1)_DIR)/6_final.spef &: $(call content,$($(1)_DIR)/6_3_eco.odb flow/scripts/final.tcl)
 	$$(call layout_step,$(1),6_final,flow/scripts/final.tcl,SS)
 
-$($(1)_DIR)/6_final.gds: $($(1)_DIR)/6_final.def flow/scripts/merge_gds.py $($(1)_GDS)
+$($(1)_DIR)/6_final.gds: $(call content,$($(1)_DIR)/6_final.def flow/scripts/merge_gds.py $($(1)_GDS))
 	@echo "$(1): gds"
-	@$(PYTHON_EXE) flow/scripts/merge_gds.py --def $$< --out $$@ --lyt $(LYT) \
+	@$(PYTHON_EXE) flow/scripts/merge_gds.py --def $($(1)_DIR)/6_final.def --out $$@ --lyt $(LYT) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS) --gds $(CELL_GDS) $($(1)_GDS) \
 	  >$($(1)_DIR)/logs/gds.log 2>&1 || { tail -n 5 $($(1)_DIR)/logs/gds.log; rm -f $$@; exit 1; }
 
 # Timing of a stage, one session a mode and corner.
-$($(1)_DIR)/reports/4_place_%.rpt: $($(1)_DIR)/4_place.odb flow/scripts/report_timing.tcl
+$($(1)_DIR)/reports/4_place_%.rpt: $(call content,$($(1)_DIR)/4_place.odb flow/scripts/report_timing.tcl)
 	@mkdir -p $$(@D)
 	$$(call layout_step,$(1),report_$$*,flow/scripts/report_timing.tcl,SS,STAGE=4_place MODE=$$* CORNER=SS REPORT=$$@)
 
-$($(1)_DIR)/reports/6_final_%_SS.rpt: $($(1)_DIR)/6_final.odb flow/scripts/report_timing.tcl
+$($(1)_DIR)/reports/6_final_%_SS.rpt: $(call content,$($(1)_DIR)/6_final.odb flow/scripts/report_timing.tcl)
 	@mkdir -p $$(@D)
 	$$(call layout_step,$(1),report_$$*_SS,flow/scripts/report_timing.tcl,SS,STAGE=6_final MODE=$$* CORNER=SS REPORT=$$@)
 
-$($(1)_DIR)/reports/6_final_%_FF.rpt: $($(1)_DIR)/6_final.odb flow/scripts/report_timing.tcl
+$($(1)_DIR)/reports/6_final_%_FF.rpt: $(call content,$($(1)_DIR)/6_final.odb flow/scripts/report_timing.tcl)
 	@mkdir -p $$(@D)
 	$$(call layout_step,$(1),report_$$*_FF,flow/scripts/report_timing.tcl,FF,STAGE=6_final MODE=$$* CORNER=FF REPORT=$$@)
 
 # Skew and insertion delay of the tree, at both corners.
-$($(1)_DIR)/reports/clock_%.rpt: $($(1)_DIR)/%.odb flow/scripts/clock_report.tcl
+$($(1)_DIR)/reports/clock_%.rpt: $(call content,$($(1)_DIR)/%.odb flow/scripts/clock_report.tcl)
 	@mkdir -p $$(@D)
 	$$(call layout_step,$(1),clock_$$*,flow/scripts/clock_report.tcl,SS,$$(call fast_env,$(1)) STAGE=$$* REPORT=$$@)
 
-runs/$(1)_place.png: $($(1)_DIR)/4_place.def flow/scripts/picture.tcl
+runs/$(1)_place.png: $(call content,$($(1)_DIR)/4_place.def flow/scripts/picture.tcl)
 	@echo "$(1): picture"
 	@rm -f $$@
 	@TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$($(1)_MACRO_LEFS)' \
 	DEF=$($(1)_DIR)/4_place.def IMAGE=$$@ $(PICTURE) flow/scripts/picture.tcl >$($(1)_DIR)/logs/picture.log 2>&1
 	@test -s $$@ || { tail -n 5 $($(1)_DIR)/logs/picture.log; exit 1; }
 
-runs/$(1)_route.png: $($(1)_DIR)/6_final.def flow/scripts/picture.tcl
+runs/$(1)_route.png: $(call content,$($(1)_DIR)/6_final.def flow/scripts/picture.tcl)
 	@echo "$(1): routed picture"
 	@rm -f $$@
 	@TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$($(1)_MACRO_LEFS)' ROUTED=1 \
@@ -172,7 +165,7 @@ $(eval $(call layout_stages,qrd))
 
 # BUMP SITES
 # The top's supply sources for sign-off, from its grid.
-$(qrd_DIR)/bumps.toml $(qrd_DIR)/bumps.csv &: $(qrd_DIR)/3_pdn.odb flow/scripts/bumps.tcl flow/qrd/config.tcl
+$(qrd_DIR)/bumps.toml $(qrd_DIR)/bumps.csv &: $(call content,$(qrd_DIR)/3_pdn.odb flow/scripts/bumps.tcl flow/qrd/config.tcl)
 	$(call layout_step,qrd,bumps,flow/scripts/bumps.tcl,SS,STAGE=3_pdn OUT=$(qrd_DIR)/bumps.toml)
 
 qrd-bumps: $(qrd_DIR)/bumps.toml
@@ -183,16 +176,16 @@ qrd-bumps: $(qrd_DIR)/bumps.toml
 # The abstract comes from the routed engine. Each corner's timing view is
 # written in a session of its own, from the constraints without their
 # driving cells, which would otherwise count into every arc.
-$(ENGINE_VIEW)/qrd_engine.lef: $(qrd_engine_DIR)/6_final.odb flow/scripts/abstract.tcl
+VIEW_CORNERS := SS FF TT
+
+$(ENGINE_VIEW)/qrd_engine.lef: $(call content,$(qrd_engine_DIR)/6_final.odb flow/scripts/abstract.tcl)
 	@mkdir -p $(@D)
 	$(call layout_step,qrd_engine,abstract_lef,flow/scripts/abstract.tcl,SS,VIEW=lef OUT=$@)
 
-$(ENGINE_VIEW)/qrd_engine_%.lib: $(qrd_engine_DIR)/6_final.odb $(qrd_engine_DIR)/6_final.spef \
-    flow/scripts/abstract.tcl
+$(foreach corner,$(VIEW_CORNERS),$(ENGINE_VIEW)/qrd_engine_$(corner).lib): $(ENGINE_VIEW)/qrd_engine_%.lib: $(call content,$(qrd_engine_DIR)/6_final.odb $(qrd_engine_DIR)/6_final.spef flow/scripts/abstract.tcl)
 	@mkdir -p $(@D)
 	$(call layout_step,qrd_engine,abstract_$*,flow/scripts/abstract.tcl,$*,VIEW=lib CORNER=$* OUT=$@)
 
-VIEW_CORNERS := SS FF TT
 qrd_engine-abstract: $(ENGINE_VIEW)/qrd_engine.lef $(foreach corner,$(VIEW_CORNERS),$(ENGINE_VIEW)/qrd_engine_$(corner).lib)
 
 # TARGET CHECK ON A BROKEN COPY
