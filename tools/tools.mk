@@ -47,12 +47,12 @@ define synthesize
 	grep -E '^(cells|registers|area|worst slack)' $(dir $(2))synth/results.txt
 endef
 
-build/qrd_engine/1_synth.v: $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk
+build/qrd_engine/1_synth.v: $(call content,$(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk)
 	$(call synthesize,qrd_engine,$@,$(SLOW_LIBS) $(SRAM_LIB),$(ENGINE_SDC),$(ENGINE_RTL),,rst_n)
 
 # The engine is a black box with its ports alone, so paths through its pins
 # are timed against the default guesses for a box.
-build/qrd/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+build/qrd/1_synth.v: $(call content,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk)
 	$(call synthesize,qrd,$@,$(SLOW_LIBS) $(SRAM_LIB),$(TOP_SDC),$(TOP_RTL),qrd_engine,rst_n reg_rst_n)
 
 # EQUIVALENCE
@@ -165,3 +165,17 @@ reset-x-broken:
 	fi
 
 .PHONY: reset-x reset-x-broken
+
+# GATHER LATENCY
+# Contention-free latency of each engine's results through the gather, read
+# by the target check (flow/checks/targets.py).
+LATENCY_LOG := build/checks/latency/latency.log
+
+$(LATENCY_LOG): flow/checks/latency_tb.sv rtl/top/gather.sv rtl/top/gather_final.sv rtl/top/merge_node.sv
+	@mkdir -p $(@D)
+	@$(SIM) --top latency_tb --seed 1 $^ >$@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	@mv $@.new $@
+
+latency-sim: $(LATENCY_LOG)
+
+.PHONY: latency-sim
