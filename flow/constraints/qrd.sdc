@@ -147,18 +147,11 @@ if {$mode ne "shift"} {
 
 # SCAN ENABLE OF THE REG_CLK CHAIN
 # scan_en also reaches the registers of the reg_clk chain, which shift on
-# reg_clk. It takes a second input delay on reg_clk for them. The paths from
-# the delay of one clock to the registers of the other cross between
-# asynchronous clocks, so they are bounded at the shift period without
-# clock latency and have no hold check. The bound takes in the input delay
-# and the scan_en tree of about 1.5 ns, which a reg_clk period would not.
+# reg_clk. It takes a second input delay on reg_clk for them, and the delay
+# on clk does not reach them, since the two clocks are asynchronous.
 if {$mode eq "shift"} {
   set_input_delay {*}$port -add_delay -max [expr {0.4 * $reg_period}] [get_ports scan_en]
   set_input_delay {*}$port -add_delay -min 0 [get_ports scan_en]
-  set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] \
-    -to [get_clocks reg_clk]
-  set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-  set_max_delay $period -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] \
-    -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
