@@ -146,12 +146,13 @@ if {$mode ne "shift"} {
 }
 
 # SCAN ENABLE OF THE REG_CLK CHAIN
-# scan_en also reaches the registers of the reg_clk chain, which shift on
-# reg_clk. It takes a second input delay on reg_clk for them, and the delay
-# on clk does not reach them, since the two clocks are asynchronous.
-if {$mode eq "shift"} {
-  set_input_delay {*}$port -add_delay -max [expr {0.4 * $reg_period}] [get_ports scan_en]
-  set_input_delay {*}$port -add_delay -min 0 [get_ports scan_en]
-  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en is timed on clk, and also reaches the registers of the reg_clk
+# chain, which shift on reg_clk. Those paths cross between asynchronous
+# clocks, so they are bounded at the shift period without clock latency,
+# which holds the 4 ns input delay and the scan_en tree, and have no hold
+# check. Before scan insertion no scan enable reaches a reg_clk register, and
+# the two exceptions would match nothing.
+if {$mode eq "shift" && [llength [get_pins -quiet u_reg_port.reg_ack*/SE]]} {
+  set_max_delay $period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
