@@ -5,3 +5,9 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 04-qrd-floorplan,2026-12-22,floorplan,,,,,,,
 05-qrd-place,2026-12-22,placement,-0.006,-0.006,0.029,,,6734.3,44737
 06-qrd-place-72-ports,2026-12-22,placement,-0.0075,-0.0075,0.029,,,6929.2,
+07-qrd_engine-route,2026-12-22,final,0.0269,0.000,0.0077,0,0,4579.7,29318
+08-qrd-clock-tree,2026-12-22,clock tree,-0.0078,-0.0266,0.0057,,,,
+09-qrd-route,2026-12-22,final,-0.0854,-0.195,0.0016,1,0,7802.3,51972
+10-qrd-final-gather,2026-12-22,final,0.0178,0.000,0.0026,1,0,,52023
+11-signoff-qrd_engine,2026-12-22,sign-off,0.0350,0.000,0.0093,0,0,4579.7,29318
+11-signoff-qrd,2026-12-22,sign-off,-0.0117,-0.0228,0.0026,,,,52023
