@@ -234,9 +234,10 @@ def check_chains(chains, layouts):
 
 
 # LATENCY
-# A short simulation of the gather's RTL counts the cycles of each engine, and
-# the gather's own assertions, which run in it too, must give the same. The
-# RTL must not be newer than the top's synthesized netlist.
+# The gather bench (latency_tb.sv, which make latency-sim runs) counts each
+# engine's cycles through the empty gather, with the gather's assertions on,
+# and they must state the same. The RTL must be the content that the top was
+# last synthesized from, as its content stamps record.
 def asserted_latencies(gather):
     text = read_text(gather)
     groups = re.findall(r"if \(e ([<=]=?) (\d+)\) begin.*?\$past\(offered\[e\](?:, (\d+))?\)", text, re.S)
@@ -247,24 +248,25 @@ def asserted_latencies(gather):
                              or (op == "<" and index < int(bound))), other.group(1)) or 1) for index in range(ENGINES)}
 
 
-def check_latency(rtl, synth, log):
+def check_latency(rtl, log, stamps):
     sources = [os.path.join(rtl, f"{name}.sv") for name in ("gather", "gather_final", "merge_node")]
-    for path in sources + [synth, log]:
-        read_text(path)
-    changed = [show(path) for path in sources if os.path.getmtime(path) > os.path.getmtime(synth)]
-    if changed:
-        raise CannotMeasure(f"{', '.join(changed)} changed after {show(synth)} was synthesized")
-    stale = [show(path) for path in sources if os.path.getmtime(path) > os.path.getmtime(log)]
+    for path in sources:
+        stamp = os.path.join(stamps, show(path) + ".sha")
+        if read_text(stamp).strip() != digest(path):
+            raise CannotMeasure(f"{show(path)} is not what the top was synthesized from ({show(stamp)})")
+    text = read_text(log)
+    stale = [show(path) for path in sources + [os.path.join(CHECKS, "latency_tb.sv")]
+             if os.path.getmtime(path) > os.path.getmtime(log)]
     if stale:
-        raise CannotMeasure(f"{', '.join(stale)} changed after the gather simulation wrote {show(log)}")
-    asserted = asserted_latencies(sources[0])
-    measured = {int(e): int(cycles) for e, cycles in re.findall(r"^latency e(\d) (\d+)$", read_text(log), re.M)}
+        raise CannotMeasure(f"{', '.join(stale)} changed after {show(log)}: run make latency-sim")
+    measured = {int(e): int(cycles) for e, cycles in re.findall(r"^latency e(\d) (\d+)$", text, re.M)}
     if sorted(measured) != list(range(ENGINES)):
-        raise CannotMeasure(f"the gather simulation gave no latency for every engine, see {show(log)}")
+        raise CannotMeasure(f"{show(log)} gives {len(measured)} of {ENGINES} engines")
+    asserted = asserted_latencies(sources[0])
     text = " ".join(f"e{index}:{measured[index]}" for index in range(ENGINES))
     agree = measured == asserted
     return [("engine-to-det latency", f"<= {LATENCY_MAX} cycles",
-             f"worst {max(measured.values())} (simulated {text}, "
+             f"worst {max(measured.values())} (simulated {text} in {show(log)}, "
              + ("as the assertions state" if agree else "AGAINST the assertions' " + str(asserted)) + ")",
              agree and max(measured.values()) <= LATENCY_MAX)]
 
@@ -306,12 +308,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--engine", default="build/qrd_engine",
                         help="engine results: 6_final.def, 1_synth.v, scan_chains.csv, view/qrd_engine.lef")
-    parser.add_argument("--top", default="build/qrd", help="top results: 6_final.def, 1_synth.v, scan_chains.csv")
+    parser.add_argument("--top", default="build/qrd", help="top results: 6_final.def, scan_chains.csv")
     parser.add_argument("--flat", default="build/checks/flat", help="flat timing sessions")
     parser.add_argument("--signoff", default="build/signoff", help="sign-off output folder")
     parser.add_argument("--rtl", default="rtl/top", help="folder of the gather's RTL")
     parser.add_argument("--latency-log", default="build/checks/latency/latency.log",
                         help="log of the gather simulation (make latency-sim)")
+    parser.add_argument("--stamps", default="build/stamps", help="content stamps of the RTL last synthesized")
     args = parser.parse_args()
 
     engine, top = os.path.join(ROOT, args.engine), os.path.join(ROOT, args.top)
@@ -332,7 +335,8 @@ def main():
          lambda m: check_chains({"qrd_engine": os.path.join(engine, "scan_chains.csv"),
                                  "qrd": os.path.join(top, "scan_chains.csv")}, layouts)),
         ("engine-to-det latency", f"<= {LATENCY_MAX} cycles",
-         lambda m: check_latency(os.path.join(ROOT, args.rtl), os.path.join(top, "1_synth.v"), os.path.join(ROOT, args.latency_log))),
+         lambda m: check_latency(os.path.join(ROOT, args.rtl), os.path.join(ROOT, args.latency_log),
+                                 os.path.join(ROOT, args.stamps))),
         ("IR drop", IR_LIMIT,
          lambda m: check_ir(os.path.join(ROOT, args.signoff), layouts)),
     ]
