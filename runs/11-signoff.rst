@@ -43,16 +43,26 @@ qrd
 
 The top passes lock, size, design, structure, equiv, rtl, crossings,
 bench, coverage, gatesim, mutants, lvs, placement, grid, parasitics,
-corners, macros and power. It misses setup at SS, the slew limit and the
-IR drop limit::
+corners, macros, power, routing, clocks, sdc, constrained and goals. It
+misses setup at SS, the slew limit and the IR drop limit::
 
    fail setup/func/SS: -0.011734 ns (at least 0), g_engine[3].u_engine/bist_fail[1] to u_bist.fail_seen[7]$_DFF_P_/D; 5 of 14666 endpoints miss
    fail slew/func/SS: 26 pins over; worst rebuffer9314/A 0.5657 ns (at most 0.32)
    fail drop/VDD: 2.165 % (at most 1.5), 15.2 mV at g_engine[2].u_engine (67.974, 376.255)
    fail drop/VSS: 2.7879 % (at most 1.5), 19.5 mV at g_engine[2].u_engine (67.399, 381.33)
 
+The DRC deck, run on 766 of the die's 3,828 windows, found two rules
+broken that the kit's own blocks keep::
+
+   fail rule/M4.S.2: 90 of 'Min. horizontal spacing between M4 : 40nm' at (119.30, 248.53) in qrd ...
+   fail rule/M6.W.2: 525 of 'Max. vertical width of M6 : 640nm' at (399.90, 110.00) in qrd ...
+
 Hold passes in every mode with +2.6 ps at FF. Each miss has a row in
-signoff/pending.
+signoff/pending. The levels check of this run read an older engine report
+in another output folder, which had failed on stale pending rows; against
+the engine's passing run it passes (``--only levels``). The run ended::
+
+   SIGNOFF FAIL qrd (not signed off): 23 passed; failed: ir, drc, slack, exceptions, levels; open: electrical
 
 - The five setup misses start at engine outputs and end at the BIST
   controller, the router and the anchor sequencer in the corner. Our own

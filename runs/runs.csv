@@ -10,4 +10,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 09-qrd-route,2026-12-22,final,-0.0854,-0.195,0.0016,1,0,7802.3,51972
 10-qrd-final-gather,2026-12-22,final,0.0178,0.000,0.0026,1,0,,52023
 11-signoff-qrd_engine,2026-12-22,sign-off,0.0350,0.000,0.0093,0,0,4579.7,29318
-11-signoff-qrd,2026-12-22,sign-off,-0.0117,-0.0228,0.0026,,,,52023
+11-signoff-qrd,2026-12-22,sign-off,-0.0117,-0.0228,0.0026,,615,,52023

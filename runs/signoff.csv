@@ -1,4 +1,20 @@
 name,figure,value
+qrd,bench_bist_cycles,5138
+qrd,bench_mvectors_per_s,175.07
+qrd,bench_natural_cycles_per_vector,45
+qrd,cell_area_um2,7792.57
+qrd,core_area_um2,327093
+qrd,die_area_um2,382312
+qrd,excepted_endpoints,570
+qrd,exceptions,21
+qrd,hold_slack_ns,0.002554
+qrd,max_delays_ns,16
+qrd,period_ns,1
+qrd,power_mw,146.835
+qrd,setup_slack_ns,-0.43838
+qrd,synth_cells,22326
+qrd,timed_endpoints,51518
+qrd,wire_length_um,1.22052e+06
 qrd_engine,bench_bist_cycles,5138
 qrd_engine,bench_mvectors_per_s,175.07
 qrd_engine,bench_natural_cycles_per_vector,45
