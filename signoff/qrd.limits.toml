@@ -64,3 +64,7 @@ min = 92.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+[[goal]]
+figure = "die_area_um2"
+max = 385000.0
