@@ -105,10 +105,15 @@ SIGNOFF_LAYOUT ?= build/qrd_engine/6_final.gds build/qrd/6_final.gds
 # one run lists every miss.
 PROJECT_CHECKS ?= scan-shift reset-x flat-timing targets
 
+# Each run of make signoff writes to a folder of its own, and the top's
+# levels check reads the engine report of that same run.
+SIGNOFF_OUT ?= build/signoff/make
+
 signoff: synth $(SIGNOFF_LAYOUT) qrd_engine-abstract
 	status=0; \
-	$(SIGNOFF) signoff/qrd_engine.toml || status=1; \
-	$(SIGNOFF) signoff/qrd.toml || status=1; \
+	$(SIGNOFF) signoff/qrd_engine.toml --out $(SIGNOFF_OUT)/qrd_engine || status=1; \
+	$(SIGNOFF) signoff/qrd.toml --out $(SIGNOFF_OUT)/qrd \
+	  -D engine_report=$(SIGNOFF_OUT)/qrd_engine/report.json || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \

@@ -1,6 +1,11 @@
 include = "signoff/qrd.limits.toml"
 design = "design.json"
 
+# The engine's sign-off report that levels reads. make signoff points it
+# at the engine run of the same make.
+[vars]
+engine_report = "build/signoff/qrd_engine/report.json"
+
 [files]
 synth = "build/qrd/1_synth.v"
 def = "build/qrd/6_final.def"
@@ -14,6 +19,7 @@ model = ["tb/fakeram_256x128.sv"]
 name = "qrd_engine"
 lef = "build/qrd_engine/view/qrd_engine.lef"
 gds = "build/qrd_engine/6_final.gds"
+report = "$engine_report"
 lib = { slow = "build/qrd_engine/view/qrd_engine_SS.lib", typical = "build/qrd_engine/view/qrd_engine_TT.lib", fast = "build/qrd_engine/view/qrd_engine_FF.lib" }
 
 # MODES

@@ -10,11 +10,14 @@ CHECK_OUT    := build/checks
 CHECK_LEVELS  = --engine $(CHECK_ENGINE) --top $(CHECK_TOP)
 BROKEN       := $(CHECK_OUT)/broken
 
+# The IR split reads the sign-off reports of make signoff's own run.
+TARGET_SIGNOFF ?= $(SIGNOFF_OUT)
+
 flat-timing:
 	python3 flow/checks/flat_timing.py $(CHECK_LEVELS) --out $(CHECK_OUT)/flat --table $(CHECK_OUT)/flat_timing.txt
 
 targets: $(LATENCY_LOG)
-	python3 flow/checks/targets.py $(CHECK_LEVELS) --flat $(CHECK_OUT)/flat --latency-log $(LATENCY_LOG)
+	python3 flow/checks/targets.py $(CHECK_LEVELS) --signoff $(TARGET_SIGNOFF) --flat $(CHECK_OUT)/flat --latency-log $(LATENCY_LOG)
 
 # A level is copied only when its layout is newer than its netlist and chain
 # map, so not while it is being rebuilt.
@@ -72,7 +75,7 @@ targets-broken: $(LATENCY_LOG)
 	  >$(BROKEN)/qrd_engine/scan_chains.csv
 	perl -pe 's/^(\s*- g_engine\\\[7\\\]\.u_engine qrd_engine \+ FIXED \( )(\d+)/$$1 . ($$2 + 2000)/e' \
 	  $(CHECK_TOP)/6_final.def >$(BROKEN)/qrd/6_final.def
-	@python3 flow/checks/targets.py --engine $(BROKEN)/qrd_engine --top $(BROKEN)/qrd --flat $(CHECK_OUT)/flat \
+	@python3 flow/checks/targets.py --engine $(BROKEN)/qrd_engine --top $(BROKEN)/qrd --signoff $(TARGET_SIGNOFF) --flat $(CHECK_OUT)/flat \
 	  --latency-log $(LATENCY_LOG) >$(BROKEN)/targets.txt; \
 	status=$$?; cat $(BROKEN)/targets.txt; \
 	if [ $$status -eq 1 ] && grep -q '^MISS channels: .* ch67 13\.' $(BROKEN)/targets.txt \
