@@ -38,6 +38,7 @@ ENGINE_PLACED_DEF     := build/qrd_engine/4_place.def
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/checks/checks.mk
+-include flow/handoff/handoff.mk
 
 # CI STEPS
 # Flow steps that flow/flow.mk does not define fail, so that CI notices.
