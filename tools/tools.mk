@@ -97,32 +97,65 @@ sim:
 .PHONY: sim
 
 # SCAN SHIFT
-# Every chain of the placed netlist at both levels. The top runs with the
-# engine netlist linked in, so that all 72 chains are flushed end to end.
-SCAN_SEED ?= 1
+# Every chain of the final netlist at both levels, with the chain map of the
+# same layout run. The top runs with the engine netlist linked in, so that
+# all 72 chains are flushed end to end. CHECK_TOP and CHECK_ENGINE name the
+# level folders, as for the project checks.
+CHECK_ENGINE ?= build/qrd_engine
+CHECK_TOP    ?= build/qrd
+SCAN_DIR     := build/scan
+SCAN_SEED    ?= 1
 
-build/scan/%/pass: build/%/4_place.v build/%/scan_chains.csv tests/scan/scan_plan.py \
-                   tests/scan/scan_shifter.sv tests/scan/%_scan_tb.sv
-	@rm -f $@
-	python3 tests/scan/scan_plan.py $* --out $(@D)
-	@$(SIM) -f $(@D)/scan_shift.f --top $*_scan_tb --seed $(SCAN_SEED) -nospecify >$(@D)/sim.log 2>&1; \
+# A check keeps the checksums of the netlists it read. The file is rewritten
+# only when they change, so the check reruns when the level folders point
+# elsewhere, even at older files.
+define netlist_sums
+	@mkdir -p $(@D)
+	@sha256sum $(1) >$@.new || { rm -f $@.new; exit 1; }; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define scan_shift
+	@$(SIM) -f $(@D)/scan_shift.f --top $(1)_scan_tb --seed $(SCAN_SEED) -nospecify >$(@D)/sim.log 2>&1; \
 	status=$$?; grep -E '^(scan shift|ERROR)' $(@D)/sim.log || tail -n 20 $(@D)/sim.log; \
 	test $$status -eq 0
+endef
+
+SCAN_BENCH := tests/scan/scan_plan.py tests/scan/scan_shifter.sv
+
+$(SCAN_DIR)/qrd_engine/netlists.sha: final-netlists
+	$(call netlist_sums,$(CHECK_ENGINE)/6_final.v $(CHECK_ENGINE)/scan_chains.csv)
+
+$(SCAN_DIR)/qrd/netlists.sha: final-netlists
+	$(call netlist_sums,$(CHECK_TOP)/6_final.v $(CHECK_TOP)/scan_chains.csv \
+	  $(CHECK_ENGINE)/6_final.v $(CHECK_ENGINE)/scan_chains.csv)
+
+$(SCAN_DIR)/qrd_engine/pass: $(SCAN_DIR)/qrd_engine/netlists.sha $(SCAN_BENCH) tests/scan/qrd_engine_scan_tb.sv
+	@rm -f $@
+	python3 tests/scan/scan_plan.py qrd_engine --netlist $(CHECK_ENGINE)/6_final.v \
+	  --chains $(CHECK_ENGINE)/scan_chains.csv --out $(@D)
+	$(call scan_shift,qrd_engine)
 	touch $@
 
-build/scan/qrd/pass: build/qrd_engine/4_place.v build/qrd_engine/scan_chains.csv
+$(SCAN_DIR)/qrd/pass: $(SCAN_DIR)/qrd/netlists.sha $(SCAN_BENCH) tests/scan/qrd_scan_tb.sv
+	@rm -f $@
+	python3 tests/scan/scan_plan.py qrd --netlist $(CHECK_TOP)/6_final.v --chains $(CHECK_TOP)/scan_chains.csv \
+	  --engine-netlist $(CHECK_ENGINE)/6_final.v --engine-chains $(CHECK_ENGINE)/scan_chains.csv --out $(@D)
+	$(call scan_shift,qrd)
+	touch $@
 
-scan-shift: build/scan/qrd_engine/pass build/scan/qrd/pass
+scan-shift: $(SCAN_DIR)/qrd_engine/pass $(SCAN_DIR)/qrd/pass
 
 # SCAN SHIFT ON A BROKEN COPY
 # Engine chains 0 and 2 trade their links at position 300. Both keep their
 # length, so only the data can show the crossing, and the run must fail.
-SCAN_BROKEN := build/scan/broken/crossed
+SCAN_BROKEN := $(SCAN_DIR)/broken/crossed
 
-scan-shift-broken: build/qrd_engine/4_place.v build/qrd_engine/scan_chains.csv
-	python3 tests/scan/break_chain.py build/qrd_engine/4_place.v build/qrd_engine/scan_chains.csv \
-	  $(SCAN_BROKEN)/4_place.v --swap 0:300 2:300
-	python3 tests/scan/scan_plan.py qrd_engine --netlist $(SCAN_BROKEN)/4_place.v --out $(SCAN_BROKEN)
+scan-shift-broken:
+	python3 tests/scan/break_chain.py $(CHECK_ENGINE)/6_final.v $(CHECK_ENGINE)/scan_chains.csv \
+	  $(SCAN_BROKEN)/6_final.v --swap 0:300 2:300
+	python3 tests/scan/scan_plan.py qrd_engine --netlist $(SCAN_BROKEN)/6_final.v \
+	  --chains $(CHECK_ENGINE)/scan_chains.csv --out $(SCAN_BROKEN)
 	@$(SIM) -f $(SCAN_BROKEN)/scan_shift.f --top qrd_engine_scan_tb --seed $(SCAN_SEED) -nospecify \
 	  >$(SCAN_BROKEN)/sim.log 2>&1; \
 	status=$$?; grep -E '^ERROR' $(SCAN_BROKEN)/sim.log; \
@@ -133,7 +166,7 @@ scan-shift-broken: build/qrd_engine/4_place.v build/qrd_engine/scan_chains.csv
 	  echo "the scan shift did not catch the crossed chains"; exit 1; \
 	fi
 
-.PHONY: scan-shift scan-shift-broken
+.PHONY: scan-shift scan-shift-broken final-netlists
 # FOUR-STATE RESET CHECK
 # Every flop and memory starts unknown and the data inputs stay unknown.
 # Both resets are applied and released, and the run fails when a handshake
@@ -179,3 +212,5 @@ $(LATENCY_LOG): flow/checks/latency_tb.sv rtl/top/gather.sv rtl/top/gather_final
 latency-sim: $(LATENCY_LOG)
 
 .PHONY: latency-sim
+
+-include tools/gate.mk
