@@ -117,7 +117,7 @@ def main():
     parser.add_argument("level", choices=LEVELS)
     parser.add_argument("--netlist", type=Path)
     parser.add_argument("--chains", type=Path)
-    parser.add_argument("--engine-netlist", type=Path, default=Path("build/qrd_engine/4_place.v"))
+    parser.add_argument("--engine-netlist", type=Path, default=Path("build/qrd_engine/6_final.v"))
     parser.add_argument("--engine-chains", type=Path, default=Path("build/qrd_engine/scan_chains.csv"))
     parser.add_argument("--models", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -125,7 +125,7 @@ def main():
     parser.add_argument("--out", type=Path)
     args = parser.parse_args()
 
-    netlist = args.netlist or Path("build", args.level, "4_place.v")
+    netlist = args.netlist or Path("build", args.level, "6_final.v")
     chain_map = args.chains or Path("build", args.level, "scan_chains.csv")
     out = args.out or Path("build/scan", args.level)
     repository = Path(__file__).resolve().parents[2]
