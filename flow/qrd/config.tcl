@@ -13,9 +13,19 @@ set fence_final   50.0   ;# um, square of the final gather stage in the inner co
 set pin_spacing   2      ;# tracks
 set pin_inset     0.1    ;# um between a detector pin and the notch edge
 
+# POWER GRID
+set mesh_width    1.8    ;# um, M8 and M9 straps
+set mesh_spacing  1.2    ;# um
+set mesh_pitch    6.0    ;# um, a VDD and a VSS strap
+set stack_rows    3      ;# cut rows of a via stack from M5 to M8
+set stack_every   4      ;# pairs of M5 straps per pair with stacks to M8
+
 # BUMPS
+# VDD and VSS alternate on a square grid of sites, so that every bump row
+# over the column and the arm feeds both nets alike. Bumps of one net stand
+# about 50 um apart along the diagonals.
 set bump_layer    M9
-set bump_pitch    50.0   ;# um between bumps of one net
+set bump_site     35.0   ;# um between neighbouring sites
 set bump_pad      16.0   ;# um
 
 # ROUTING
@@ -32,6 +42,12 @@ set place_density 0.60
 # the router takes up to M6 and M7. Their estimate averages M4 to M7 rather
 # than the kit's figure for all signal layers.
 set signal_wire_layers {M4 M5 M6 M7}
+# The repeater chains over the engines run straight on M7 for up to 110 um,
+# and sign-off reads these wires about 1.6 times as slow as an even spread
+# of the same RC. A factor of 1.5 centres the global-route estimate on
+# sign-off (runs/13-extraction.rst).
+set estimate_resistance_factors {M7 1.5}
+set signoff_extraction 1
 
 # SCAN
 set scan_chains      {clk 7 reg_clk 1}
@@ -43,7 +59,7 @@ set scan_band        10.0   ;# um, width of one pass of a chain
 set port_buffer   BUFx4_ASAP7_75t_R
 set held_inputs   {scan_en scan_mode}
 set max_fanout    32
-set max_wire_length 150  ;# um between repeaters
+set max_wire_length 100  ;# um between repeaters, under an engine and a channel
 set setup_margin  10     ;# ps
 set repair_modes  {bist}
 set spread_repeaters 1   ;# in lanes across the column
@@ -63,7 +79,10 @@ set max_clock_skew    60   ;# ps between registers of clk, at each corner
 set clock_delay_stages 4    ;# buffers at the root ahead of every sink but the engines
 set clock_delay_cell  BUFx4_ASAP7_75t_L
 set early_clock_masters {qrd_engine}
-set block_clock_lead  15   ;# ps
+set block_clock_lead  5    ;# ps, aim of the engines ahead of the registers
+set block_clock_late  12   ;# ps past the aim before the register chain grows, half a chain buffer
+set block_clock_early 9    ;# ps before the aim, about half a delay buffer
+set block_clock_step  30   ;# ps, first guess of a delay buffer at an engine pin
 set detached_clock_pins {}
 set setup_modes   {func bist}
 set hold_modes    {func bist shift}

@@ -30,5 +30,41 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# SRAM PIN EDGE
+# The SRAM's supply pins on M4 start 24 nm from its signal pins, so a via
+# that the SRAM grid drops on the end of a supply pin stands closer to the
+# router's wire onto the neighbouring signal pin than M4's 40 nm spacing.
+# Vias within that reach of the pin edge are taken out. The remaining vias
+# of every supply pin still join it to the M5 stripes further in.
+set block [ord::get_db_block]
+set reach [ord::microns_to_dbu 0.048]
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set pin_x1 inf
+  set pin_x2 -inf
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set pin_x1 [expr {min($pin_x1, [$box xMin])}]
+    set pin_x2 [expr {max($pin_x2, [$box xMax])}]
+  }
+  set outline [$inst getBBox]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[[$via getBottomLayer] getName] ne "M4"} continue
+        if {[$box yMax] < [$outline yMin] || [$box yMin] > [$outline yMax]} continue
+        if {[$box xMax] < $pin_x1 - $reach || [$box xMin] > $pin_x2 + $reach} continue
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "SRAM pin edges: $removed supply vias taken out"
+
 check_supplies
 save_stage 3_pdn

@@ -4,15 +4,16 @@ load_stage $::env(STAGE)
 set block [ord::get_db_block]
 
 # BUMP SITES
-# The supply comes in at bumps on the top metal. VDD and VSS bumps each
-# stand on a square grid of bump_pitch, the VSS grid offset by half a pitch
-# in both directions, wherever a whole pad fits inside the L. A bump feeds
-# the grid where its pad lies over the straps of its net, so each bump
-# gives one source point on every such strap, at the pad's centre line and
-# a third of the pad above and below it.
+# The supply comes in at bumps on the top metal. The sites form a square
+# grid of bump_site, and VDD and VSS alternate along every row and column,
+# so that each net's bumps stand on a grid turned by 45 degrees. A site
+# counts wherever a whole pad fits inside the L. A bump feeds the grid where
+# its pad lies over the straps of its net, so each bump gives one source
+# point on every such strap, at the pad's centre line and a third of the
+# pad above and below it.
 set layer [[ord::get_db_tech] findLayer $bump_layer]
 set pad [ord::microns_to_dbu $bump_pad]
-set pitch [ord::microns_to_dbu $bump_pitch]
+set pitch [ord::microns_to_dbu $bump_site]
 set die [$block getDieArea]
 
 # Straps of each net on the bump layer, as {x1 y1 x2 y2}.
@@ -43,48 +44,53 @@ proc fits {x1 y1 x2 y2} {
 
 set sources {}
 set bumps {}
-foreach {name offset} [list VDD 0.5 VSS 1.0] {
-  set count 0
-  for {set y [expr {int($offset * $pitch)}]} {$y < [$die yMax]} {incr y $pitch} {
-    for {set site [expr {int($offset * $pitch)}]} {$site < [$die xMax]} {incr site $pitch} {
-      # The pad moves along x onto the nearest strap of its net, since the
-      # straps of one net stand 20 um apart, wider than a pad.
-      set best ""
-      foreach strap [dict get $straps $name] {
-        lassign $strap sx1 sy1 sx2 sy2
-        if {$y < $sy1 || $y > $sy2} continue
-        set sx [expr {($sx1 + $sx2) / 2}]
-        if {$best eq "" || abs($sx - $site) < abs($best - $site)} {
-          set best $sx
-        }
-      }
-      if {$best eq "" || abs($best - $site) > $pitch / 4} continue
-      set x $best
-      set x1 [expr {$x - $pad / 2}]
-      set y1 [expr {$y - $pad / 2}]
-      set x2 [expr {$x + $pad / 2}]
-      set y2 [expr {$y + $pad / 2}]
-      if {![fits $x1 $y1 $x2 $y2]} continue
-      set points {}
-      foreach strap [dict get $straps $name] {
-        lassign $strap sx1 sy1 sx2 sy2
-        if {$sx2 <= $x1 || $sx1 >= $x2 || $sy2 <= $y1 || $sy1 >= $y2} continue
-        set sx [expr {($sx1 + $sx2) / 2}]
-        foreach sy [list [expr {$y - $pad / 3}] $y [expr {$y + $pad / 3}]] {
-          if {$sy >= $sy1 && $sy <= $sy2} {
-            lappend points [list $sx $sy]
-          }
-        }
-      }
-      if {![llength $points]} continue
-      incr count
-      lappend bumps [list $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      foreach point $points {
-        dict lappend sources $name $point
+set count [dict create VDD 0 VSS 0]
+set row 0
+for {set y [expr {$pitch / 2}]} {$y < [$die yMax]} {incr y $pitch} {
+  set column 0
+  for {set site [expr {$pitch / 2}]} {$site < [$die xMax]} {incr site $pitch} {
+    set name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    incr column
+
+    # The pad moves along x onto the nearest strap of its net.
+    set best ""
+    foreach strap [dict get $straps $name] {
+      lassign $strap sx1 sy1 sx2 sy2
+      if {$y < $sy1 || $y > $sy2} continue
+      set sx [expr {($sx1 + $sx2) / 2}]
+      if {$best eq "" || abs($sx - $site) < abs($best - $site)} {
+        set best $sx
       }
     }
+    if {$best eq "" || abs($best - $site) > $pitch / 4} continue
+    set x $best
+    set x1 [expr {$x - $pad / 2}]
+    set y1 [expr {$y - $pad / 2}]
+    set x2 [expr {$x + $pad / 2}]
+    set y2 [expr {$y + $pad / 2}]
+    if {![fits $x1 $y1 $x2 $y2]} continue
+    set points {}
+    foreach strap [dict get $straps $name] {
+      lassign $strap sx1 sy1 sx2 sy2
+      if {$sx2 <= $x1 || $sx1 >= $x2 || $sy2 <= $y1 || $sy1 >= $y2} continue
+      set sx [expr {($sx1 + $sx2) / 2}]
+      foreach sy [list [expr {$y - $pad / 3}] $y [expr {$y + $pad / 3}]] {
+        if {$sy >= $sy1 && $sy <= $sy2} {
+          lappend points [list $sx $sy]
+        }
+      }
+    }
+    if {![llength $points]} continue
+    dict incr count $name
+    lappend bumps [list $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    foreach point $points {
+      dict lappend sources $name $point
+    }
   }
-  puts "$name: $count bumps, [llength [dict get $sources $name]] source points"
+  incr row
+}
+foreach name {VDD VSS} {
+  puts "$name: [dict get $count $name] bumps, [llength [dict get $sources $name]] source points"
 }
 
 # OUTPUT

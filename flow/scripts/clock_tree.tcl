@@ -76,10 +76,6 @@ clock_tree_synthesis {*}$tree_args
 # through buffers alone. It then sees about the latency of the registers
 # without loading their leaf with its 25 fF. A leaf behind a clock gate
 # would gate the SRAM's clock too.
-proc centre_of {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # The net at the head of the buffers that drive a net.
 proc tree_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -148,35 +144,8 @@ detailed_placement
 connect_supplies
 
 # BLOCK BALANCE
-# The tree builder balances the blocks' clock pins against the registers
-# only roughly, and left one engine 55 ps early. A block whose registers,
-# by the insertion delay of its view, are clocked more than block_clock_lead
-# ahead of the mean of this level's registers at the slow corner gets delay
-# buffers at its clock pin, one at a time.
-proc block_offset {name} {
-  set pin [get_pins $name/clk]
-  set inside [block_insertion [get_property [get_cells $name] ref_name] slow [get_property $pin slew_max_rise]]
-  lassign [spread [register_latencies slow]] - mean -
-  expr {[clock_latency $pin slow] + $inside - $mean}
-}
-
 estimate_parasitics -placement
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $early_clock_masters} continue
-  set name [$inst getName]
-  set label [string map {\\ {} . _ [ _ ] _} $name]
-  for {set round 0} {$round < 4} {incr round} {
-    set offset [block_offset $name]
-    puts [format "%s: registers %+.1f ps from the mean" $name $offset]
-    if {$offset > -$block_clock_lead} break
-    lassign [centre_of [[$inst findITerm clk] getBBox]] x y
-    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $name/clk] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${label}_clock_delay_$round -net_name ${label}_clock_delay_net_$round
-    detailed_placement
-    estimate_parasitics -placement
-  }
-}
+balance_block_clocks cts placement
 connect_supplies
 
 # The tree must hold the registers of clk within max_clock_skew at every

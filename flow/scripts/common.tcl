@@ -56,12 +56,60 @@ proc set_parasitic_model {} {
   if {[info exists ::signal_wire_layers]} {
     set_wire_rc -signal -layers $::signal_wire_layers
   }
+
+  # Sign-off's extraction puts all the coupling of a straight wire at its
+  # far end, where an estimate spreads it along the wire. The layers in
+  # estimate_resistance_factors take the kit's resistance times the factor,
+  # so that long wires there are about as slow as at sign-off.
+  if {[info exists ::estimate_resistance_factors]} {
+    set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set kit [read $file]
+    close $file
+    foreach {layer factor} $::estimate_resistance_factors {
+      set pattern [format {^\s*set_layer_rc\s+-layer\s+%s\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $layer]
+      if {![regexp -line $pattern $kit -> resistance capacitance]} {
+        fail "no $layer in the kit's setRC.tcl"
+      }
+      set_layer_rc -layer $layer -resistance [expr {$factor * $resistance}] -capacitance $capacitance
+    }
+  }
+}
+
+# A level with signoff_extraction set is extracted by OpenROAD from its DEF
+# with checks/extract.tcl, as sign-off extracts it. The router's own
+# extraction spreads the coupling of a long straight wire along it, where
+# OpenROAD's puts it at the far end, and read the top's paths over the
+# engines 51 to 67 ps faster than sign-off (runs/13-extraction.rst). The
+# engine, whose wires are short, keeps the router's extraction, and its own
+# sign-off passes on OpenROAD's. Reports of several modes extract side by
+# side, so each writes its files under its own process id first.
+proc write_extraction {spef} {
+  if {![info exists ::signoff_extraction] || !$::signoff_extraction} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    return
+  }
+  set work $spef.[pid]
+  write_def $work.def
+  set failed [catch {
+    exec env DEF=$work.def SPEF=$work.spef VERILOG=$work.v \
+      RULES=$::env(PLATFORM_DIR)/rcx_patterns.rules SET_RC=$::env(PLATFORM_DIR)/setRC.tcl \
+      openroad -threads [ord::thread_count] -no_init -no_splash -exit \
+      $::env(FLOW_DIR)/checks/extract.tcl >& $work.log
+  }]
+  set log [file rootname $spef]_extract.log
+  file rename -force $work.log $log
+  file delete $work.def $work.v
+  if {$failed} {
+    file delete $work.spef
+    error "extraction failed, see $log"
+  }
+  file rename -force $work.spef $spef
 }
 
 # The timer sees an extraction only through a SPEF file.
 proc extract_for_timing {spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  write_extraction $spef
   read_spef $spef
 }
 
@@ -467,4 +515,145 @@ proc place_repeater_lanes {{thin 0}} {
 proc set_layers {} {
   set_routing_layers -signal $::min_signal_layer-$::max_signal_layer \
     -clock $::min_clock_layer-$::max_signal_layer
+}
+
+# BLOCK CLOCK BALANCE
+# A hardened block's registers are clocked by the latency at its clock pin
+# plus the insertion delay of its view. Each block is brought to
+# block_clock_lead ahead of the mean of this level's registers at the slow
+# corner, one buffer at a time: a block that is early gets a delay buffer at
+# its clock pin, and when any block is late the chain of delay buffers ahead
+# of this level's registers grows by one. The tree builder balances the
+# blocks only roughly, and the placement estimate of the clock wires missed
+# the routed latency of the registers by 34 ps, so the balance is repeated
+# on the global route.
+proc block_offset {name} {
+  set pin [get_pins $name/clk]
+  set inside [block_insertion [get_property [get_cells $name] ref_name] slow [get_property $pin slew_max_rise]]
+  lassign [spread [register_latencies slow]] - mean -
+  expr {[clock_latency $pin slow] + $inside - $mean}
+}
+
+proc centre_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The net behind the last buffer of the delay chain at the clock root. The
+# chain's buffers are named clock_delay_*, and insert_buffer may add a
+# number to a name, so the chain is followed from its first buffer.
+proc chain_end {} {
+  set block [ord::get_db_block]
+  set driver [$block findInst clock_delay_0]
+  if {$driver eq "NULL"} {
+    return [list "" ""]
+  }
+  set net [[$driver findITerm Y] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match clock_delay_* [$inst getName]]
+          && [[$inst getMaster] getName] eq $::clock_delay_cell} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} break
+    set driver $next
+    set net [[$next findITerm Y] getNet]
+  }
+  list $driver $net
+}
+
+proc refresh_parasitics {source} {
+  if {$source eq "placement"} {
+    estimate_parasitics -placement
+  } else {
+    estimate_parasitics -global_routing
+  }
+}
+
+proc block_offsets {blocks} {
+  set offsets {}
+  foreach inst $blocks {
+    dict set offsets $inst [block_offset [$inst getName]]
+  }
+  puts [join [lmap inst $blocks {format "%s %+.1f" [$inst getName] [dict get $offsets $inst]}] ", "]
+  return $offsets
+}
+
+# The chain grows first, until no block is late. Then each early block gets
+# a buffer at its pin, but only where one buffer's delay, as last measured,
+# leaves it no later than the aim allows.
+proc balance_block_clocks {tag source} {
+  set block [ord::get_db_block]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::early_clock_masters} {
+      lappend blocks $inst
+    }
+  }
+  if {![llength $blocks]} return
+  set aim [expr {-$::block_clock_lead}]
+  set latest_allowed [expr {$aim + $::block_clock_late}]
+  set step $::block_clock_step
+  set offsets [block_offsets $blocks]
+
+  for {set round 0} {$round < 4} {incr round} {
+    set latest [tcl::mathfunc::max {*}[dict values $offsets]]
+    if {$latest <= $latest_allowed} break
+    lassign [chain_end] driver net
+    if {$driver eq ""} {
+      fail "no chain of clock delay buffers to lengthen"
+    }
+
+    # The tree's root buffers are dont-touch once it is built, which
+    # insert_buffer would refuse, so they are freed around the insertion.
+    set loads {}
+    set held {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      lappend loads [get_pins [string map {\\ {}} [$load getName]]/[[$iterm getMTerm] getName]]
+      if {[$load isDoNotTouch]} {
+        $load setDoNotTouch 0
+        lappend held $load
+      }
+    }
+    lassign [centre_of [$driver getBBox]] x y
+    insert_buffer -buffer_cell $::clock_delay_cell -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_delay_${tag}_$round -net_name clock_delay_${tag}_net_$round
+    foreach load $held {
+      $load setDoNotTouch 1
+    }
+    lassign [chain_end] driver net
+    $driver setDoNotTouch 1
+    puts [format "%s: blocks up to %+.1f ps late, delay chain now ends at %s" $tag $latest [$driver getName]]
+    detailed_placement
+    refresh_parasitics $source
+    set offsets [block_offsets $blocks]
+  }
+
+  for {set round 0} {$round < 4} {incr round} {
+    set added {}
+    foreach inst $blocks {
+      set offset [dict get $offsets $inst]
+      if {$offset >= $aim - $::block_clock_early || $offset + $step > $latest_allowed} continue
+      set name [$inst getName]
+      set label [string map {\\ {} . _ [ _ ] _} $name]
+      lassign [centre_of [[$inst findITerm clk] getBBox]] x y
+      insert_buffer -buffer_cell $::clock_delay_cell -load_pins [get_pins $name/clk] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${label}_${tag}_clock_delay_$round -net_name ${label}_${tag}_clock_delay_net_$round
+      lappend added $inst
+    }
+    if {![llength $added]} break
+    detailed_placement
+    refresh_parasitics $source
+    set before $offsets
+    set offsets [block_offsets $blocks]
+    set steps [lmap inst $added {expr {[dict get $offsets $inst] - [dict get $before $inst]}}]
+    set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+    puts [format "%s: %d blocks delayed at their pins by %.1f ps on average" $tag [llength $added] $step]
+  }
 }

@@ -33,6 +33,74 @@ proc worst_slacks {modes} {
   list $setup $hold
 }
 
+# Pins over the slew or capacitance limit, at any corner.
+proc electrical_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  regexp -all -line {VIOLATED} $text
+}
+
+# The driver of every net with a pin over the slew or capacitance limit
+# becomes the strongest buffer of its threshold, and a gate gets such a
+# buffer behind it.
+proc strengthen_drivers {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set drivers {}
+  foreach {- name} [regexp -all -inline -line {^(\S+/\S+)\s+.*VIOLATED} $text] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [$driver instance]] [list [$driver instance] $net]
+    }
+  }
+  set count 0
+  dict for {name pair} $drivers {
+    lassign $pair cell net
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(\w+)$} $master -> flavour]} continue
+    set strong BUFx12f_ASAP7_75t_$flavour
+    if {[string match BUF* $master]} {
+      # The repeaters in the channels' lanes are dont-touch so that repair
+      # leaves them in place, and a new size keeps the place.
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell $cell $strong
+      $inst setDoNotTouch $held
+    } else {
+      lassign [centre_of [$inst getBBox]] x y
+      insert_buffer -buffer_cell $strong -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    incr count
+  }
+  puts "strengthened the drivers of $count nets over the slew or capacitance limit"
+}
+
+# Whether a hardened block is clocked outside the aim of the balance, on
+# the extracted wires. The tree of the routed level had the column's engines
+# 17 to 29 ps late and the arm's 16 to 23 ps early, where the global route's
+# estimate had them all within 11 ps of the aim. Balancing here again, with
+# buffers in the routed tree, left 5,551 router violations and a setup miss
+# of 475 ps, so the ECO only reports it.
+proc blocks_off_aim {} {
+  if {![llength $::early_clock_masters]} {
+    return 0
+  }
+  set aim [expr {-$::block_clock_lead}]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ni $::early_clock_masters} continue
+    set offset [block_offset [$inst getName]]
+    if {$offset > $aim + $::block_clock_late
+        || ($offset < $aim - $::block_clock_early && $offset + $::block_clock_step <= $aim + $::block_clock_late)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc router_violations {} {
   set report $::results/reports/6_3_drc.rpt
   drt::check_drc -output_file $report
@@ -63,16 +131,21 @@ if {$violations} {
 }
 time_layout $results/parasitics/6_2_route.spef
 lassign [worst_slacks [concat $setup_modes $hold_modes]] setup hold
-puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d router violations" $setup $hold $violations]
+set electrical [electrical_violations]
+puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d pins over slew or capacitance, %d router violations, blocks %s the clock aim" \
+  $setup $hold $electrical $violations [expr {[blocks_off_aim] ? "off" : "within"}]]
 
 # REPAIR
-# Misses are repaired on global-route estimates, and only the nets that the
-# repair touched are routed again. Unchanged cells are locked meanwhile, so
-# that only new and resized cells move. A layout that misses by more than
-# eco_reach goes back to the earlier stages instead.
+# Misses are repaired on the extraction, and only the nets that the repair
+# touched are routed again. Unchanged cells are locked meanwhile, so that
+# only new and resized cells move. Each kind of repair runs only where it is
+# missed: a setup repair of a layout that met setup, on global-route
+# estimates, resized thousands of cells and lost 400 ps once routed again.
+# A layout that misses by more than eco_reach goes back to the earlier
+# stages instead.
 if {$setup < -$eco_reach || $hold < -$eco_reach} {
   puts [format "misses beyond the ECO's reach of %s ps: no repair" $eco_reach]
-} elseif {$setup < 0 || $hold < 0} {
+} elseif {$setup < 0 || $hold < 0 || $electrical} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -80,18 +153,33 @@ if {$setup < -$eco_reach || $hold < -$eco_reach} {
     }
   }
   global_route -start_incremental
-  estimate_parasitics -global_routing
-  foreach mode $setup_modes {
-    set ::SIGNOFF_MODE $mode
-    read_constraints
-    repair_timing -setup -setup_margin $eco_setup_margin
+
+  # Slew is mended on the extraction, which holds the coupling of the wires
+  # that crowd M7 over the engines and that no estimate sees. A full
+  # repair_design at global route buffered thousands of nets over the
+  # engines and lost 400 ps, so only the drivers of the failing nets are
+  # made stronger.
+  if {$electrical} {
+    strengthen_drivers
   }
-  foreach mode $hold_modes {
-    set ::SIGNOFF_MODE $mode
-    read_constraints
-    repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+
+  # Repeaters stay, as in the earlier stages: removing them left wires of
+  # 380 um behind the smallest buffers and lost 70 ps once routed.
+  if {$setup < 0} {
+    foreach mode $setup_modes {
+      set ::SIGNOFF_MODE $mode
+      read_constraints
+      repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    }
   }
-  unset ::SIGNOFF_MODE
+  if {$hold < 0} {
+    foreach mode $hold_modes {
+      set ::SIGNOFF_MODE $mode
+      read_constraints
+      repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+    }
+  }
+  unset -nocomplain ::SIGNOFF_MODE
   read_constraints
   set kept {}
   foreach {name master} $locked {
@@ -115,7 +203,8 @@ if {$violations != 0} {
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
   time_layout $results/parasitics/6_3_eco.spef
   lassign [worst_slacks [concat $setup_modes $hold_modes]] setup hold
-  puts [format "after the ECO: setup %.1f ps, hold %.1f ps, %d router violations" $setup $hold [router_violations]]
+  puts [format "after the ECO: setup %.1f ps, hold %.1f ps, %d pins over slew or capacitance, %d router violations" \
+    $setup $hold [electrical_violations] [router_violations]]
 }
 
 check_supplies

@@ -26,5 +26,4 @@ puts "router violations: $violations"
 # router's patches.
 save_stage 6_final -verilog
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/6_final.spef
+write_extraction $results/6_final.spef

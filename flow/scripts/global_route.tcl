@@ -23,6 +23,7 @@ report_corner_slacks
 # hold. Moved and new cells are routed again incrementally. The repeaters
 # stay, since removing them left nets of 250 um and more after the tree.
 global_route -start_incremental
+balance_block_clocks route global_routing
 if {$spread_repeaters} {
   place_repeater_lanes
   estimate_parasitics -global_routing
