@@ -94,311 +94,1020 @@ names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wd
 reason = "the register port is 32 bits wide for the chip's register bus, and the only writable bit in the register map is bit 0 of the BIST start register"
 
 # POWER
-# The supply bumps on M9, generated from the top's grid by flow/scripts/bumps.tcl
-# (make qrd-bumps), three source points a bump on each strap under its pad.
+# The supply bumps on M9, VDD and VSS alternating on a grid of sites 35 um
+# apart, generated from the top's grid by flow/scripts/bumps.tcl (make
+# qrd-bumps), three source points a bump on each strap under its pad.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 26.800, 19.667],
-  ["M9", 26.800, 25.000],
-  ["M9", 26.800, 30.333],
-  ["M9", 70.000, 19.667],
-  ["M9", 70.000, 25.000],
-  ["M9", 70.000, 30.333],
-  ["M9", 134.800, 19.667],
-  ["M9", 134.800, 25.000],
-  ["M9", 134.800, 30.333],
-  ["M9", 178.000, 19.667],
-  ["M9", 178.000, 25.000],
-  ["M9", 178.000, 30.333],
-  ["M9", 221.200, 19.667],
-  ["M9", 221.200, 25.000],
-  ["M9", 221.200, 30.333],
-  ["M9", 264.400, 19.667],
-  ["M9", 264.400, 25.000],
-  ["M9", 264.400, 30.333],
-  ["M9", 329.200, 19.667],
-  ["M9", 329.200, 25.000],
-  ["M9", 329.200, 30.333],
-  ["M9", 372.400, 19.667],
-  ["M9", 372.400, 25.000],
-  ["M9", 372.400, 30.333],
-  ["M9", 415.600, 19.667],
-  ["M9", 415.600, 25.000],
-  ["M9", 415.600, 30.333],
-  ["M9", 480.400, 19.667],
-  ["M9", 480.400, 25.000],
-  ["M9", 480.400, 30.333],
-  ["M9", 523.600, 19.667],
-  ["M9", 523.600, 25.000],
-  ["M9", 523.600, 30.333],
-  ["M9", 566.800, 19.667],
-  ["M9", 566.800, 25.000],
-  ["M9", 566.800, 30.333],
-  ["M9", 26.800, 69.667],
-  ["M9", 26.800, 75.000],
-  ["M9", 26.800, 80.333],
-  ["M9", 70.000, 69.667],
-  ["M9", 70.000, 75.000],
-  ["M9", 70.000, 80.333],
-  ["M9", 134.800, 69.667],
-  ["M9", 134.800, 75.000],
-  ["M9", 134.800, 80.333],
-  ["M9", 178.000, 69.667],
-  ["M9", 178.000, 75.000],
-  ["M9", 178.000, 80.333],
-  ["M9", 221.200, 69.667],
-  ["M9", 221.200, 75.000],
-  ["M9", 221.200, 80.333],
-  ["M9", 264.400, 69.667],
-  ["M9", 264.400, 75.000],
-  ["M9", 264.400, 80.333],
-  ["M9", 329.200, 69.667],
-  ["M9", 329.200, 75.000],
-  ["M9", 329.200, 80.333],
-  ["M9", 372.400, 69.667],
-  ["M9", 372.400, 75.000],
-  ["M9", 372.400, 80.333],
-  ["M9", 415.600, 69.667],
-  ["M9", 415.600, 75.000],
-  ["M9", 415.600, 80.333],
-  ["M9", 480.400, 69.667],
-  ["M9", 480.400, 75.000],
-  ["M9", 480.400, 80.333],
-  ["M9", 523.600, 69.667],
-  ["M9", 523.600, 75.000],
-  ["M9", 523.600, 80.333],
-  ["M9", 566.800, 69.667],
-  ["M9", 566.800, 75.000],
-  ["M9", 566.800, 80.333],
-  ["M9", 26.800, 119.667],
-  ["M9", 26.800, 125.000],
-  ["M9", 26.800, 130.333],
-  ["M9", 70.000, 119.667],
-  ["M9", 70.000, 125.000],
-  ["M9", 70.000, 130.333],
-  ["M9", 26.800, 169.667],
-  ["M9", 26.800, 175.000],
-  ["M9", 26.800, 180.333],
-  ["M9", 70.000, 169.667],
-  ["M9", 70.000, 175.000],
-  ["M9", 70.000, 180.333],
-  ["M9", 113.200, 169.667],
-  ["M9", 113.200, 175.000],
-  ["M9", 113.200, 180.333],
-  ["M9", 26.800, 219.667],
-  ["M9", 26.800, 225.000],
-  ["M9", 26.800, 230.333],
-  ["M9", 70.000, 219.667],
-  ["M9", 70.000, 225.000],
-  ["M9", 70.000, 230.333],
-  ["M9", 113.200, 219.667],
-  ["M9", 113.200, 225.000],
-  ["M9", 113.200, 230.333],
-  ["M9", 26.800, 269.667],
-  ["M9", 26.800, 275.000],
-  ["M9", 26.800, 280.333],
-  ["M9", 70.000, 269.667],
-  ["M9", 70.000, 275.000],
-  ["M9", 70.000, 280.333],
-  ["M9", 113.200, 269.667],
-  ["M9", 113.200, 275.000],
-  ["M9", 113.200, 280.333],
-  ["M9", 26.800, 319.667],
-  ["M9", 26.800, 325.000],
-  ["M9", 26.800, 330.333],
-  ["M9", 70.000, 319.667],
-  ["M9", 70.000, 325.000],
-  ["M9", 70.000, 330.333],
-  ["M9", 113.200, 319.667],
-  ["M9", 113.200, 325.000],
-  ["M9", 113.200, 330.333],
-  ["M9", 26.800, 369.667],
-  ["M9", 26.800, 375.000],
-  ["M9", 26.800, 380.333],
-  ["M9", 70.000, 369.667],
-  ["M9", 70.000, 375.000],
-  ["M9", 70.000, 380.333],
-  ["M9", 113.200, 369.667],
-  ["M9", 113.200, 375.000],
-  ["M9", 113.200, 380.333],
-  ["M9", 26.800, 419.667],
-  ["M9", 26.800, 425.000],
-  ["M9", 26.800, 430.333],
-  ["M9", 70.000, 419.667],
-  ["M9", 70.000, 425.000],
-  ["M9", 70.000, 430.333],
-  ["M9", 113.200, 419.667],
-  ["M9", 113.200, 425.000],
-  ["M9", 113.200, 430.333],
-  ["M9", 26.800, 469.667],
-  ["M9", 26.800, 475.000],
-  ["M9", 26.800, 480.333],
-  ["M9", 70.000, 469.667],
-  ["M9", 70.000, 475.000],
-  ["M9", 70.000, 480.333],
-  ["M9", 113.200, 469.667],
-  ["M9", 113.200, 475.000],
-  ["M9", 113.200, 480.333],
-  ["M9", 26.800, 519.667],
-  ["M9", 26.800, 525.000],
-  ["M9", 26.800, 530.333],
-  ["M9", 70.000, 519.667],
-  ["M9", 70.000, 525.000],
-  ["M9", 70.000, 530.333],
-  ["M9", 113.200, 519.667],
-  ["M9", 113.200, 525.000],
-  ["M9", 113.200, 530.333],
-  ["M9", 26.800, 569.667],
-  ["M9", 26.800, 575.000],
-  ["M9", 26.800, 580.333],
-  ["M9", 70.000, 569.667],
-  ["M9", 70.000, 575.000],
-  ["M9", 70.000, 580.333],
-  ["M9", 113.200, 569.667],
-  ["M9", 113.200, 575.000],
-  ["M9", 113.200, 580.333],
-  ["M9", 26.800, 619.667],
-  ["M9", 26.800, 625.000],
-  ["M9", 26.800, 630.333],
-  ["M9", 70.000, 619.667],
-  ["M9", 70.000, 625.000],
-  ["M9", 70.000, 630.333],
-  ["M9", 113.200, 619.667],
-  ["M9", 113.200, 625.000],
-  ["M9", 113.200, 630.333]
+  ["M9", 23.000, 12.167],
+  ["M9", 23.000, 17.500],
+  ["M9", 23.000, 22.833],
+  ["M9", 17.000, 12.167],
+  ["M9", 17.000, 17.500],
+  ["M9", 17.000, 22.833],
+  ["M9", 11.000, 12.167],
+  ["M9", 11.000, 17.500],
+  ["M9", 11.000, 22.833],
+  ["M9", 95.000, 12.167],
+  ["M9", 95.000, 17.500],
+  ["M9", 95.000, 22.833],
+  ["M9", 89.000, 12.167],
+  ["M9", 89.000, 17.500],
+  ["M9", 89.000, 22.833],
+  ["M9", 83.000, 12.167],
+  ["M9", 83.000, 17.500],
+  ["M9", 83.000, 22.833],
+  ["M9", 161.000, 12.167],
+  ["M9", 161.000, 17.500],
+  ["M9", 161.000, 22.833],
+  ["M9", 155.000, 12.167],
+  ["M9", 155.000, 17.500],
+  ["M9", 155.000, 22.833],
+  ["M9", 149.000, 12.167],
+  ["M9", 149.000, 17.500],
+  ["M9", 149.000, 22.833],
+  ["M9", 233.000, 12.167],
+  ["M9", 233.000, 17.500],
+  ["M9", 233.000, 22.833],
+  ["M9", 227.000, 12.167],
+  ["M9", 227.000, 17.500],
+  ["M9", 227.000, 22.833],
+  ["M9", 221.000, 12.167],
+  ["M9", 221.000, 17.500],
+  ["M9", 221.000, 22.833],
+  ["M9", 305.000, 12.167],
+  ["M9", 305.000, 17.500],
+  ["M9", 305.000, 22.833],
+  ["M9", 299.000, 12.167],
+  ["M9", 299.000, 17.500],
+  ["M9", 299.000, 22.833],
+  ["M9", 293.000, 12.167],
+  ["M9", 293.000, 17.500],
+  ["M9", 293.000, 22.833],
+  ["M9", 371.000, 12.167],
+  ["M9", 371.000, 17.500],
+  ["M9", 371.000, 22.833],
+  ["M9", 365.000, 12.167],
+  ["M9", 365.000, 17.500],
+  ["M9", 365.000, 22.833],
+  ["M9", 359.000, 12.167],
+  ["M9", 359.000, 17.500],
+  ["M9", 359.000, 22.833],
+  ["M9", 443.000, 12.167],
+  ["M9", 443.000, 17.500],
+  ["M9", 443.000, 22.833],
+  ["M9", 437.000, 12.167],
+  ["M9", 437.000, 17.500],
+  ["M9", 437.000, 22.833],
+  ["M9", 431.000, 12.167],
+  ["M9", 431.000, 17.500],
+  ["M9", 431.000, 22.833],
+  ["M9", 515.000, 12.167],
+  ["M9", 515.000, 17.500],
+  ["M9", 515.000, 22.833],
+  ["M9", 509.000, 12.167],
+  ["M9", 509.000, 17.500],
+  ["M9", 509.000, 22.833],
+  ["M9", 503.000, 12.167],
+  ["M9", 503.000, 17.500],
+  ["M9", 503.000, 22.833],
+  ["M9", 59.000, 47.167],
+  ["M9", 59.000, 52.500],
+  ["M9", 59.000, 57.833],
+  ["M9", 53.000, 47.167],
+  ["M9", 53.000, 52.500],
+  ["M9", 53.000, 57.833],
+  ["M9", 47.000, 47.167],
+  ["M9", 47.000, 52.500],
+  ["M9", 47.000, 57.833],
+  ["M9", 131.000, 47.167],
+  ["M9", 131.000, 52.500],
+  ["M9", 131.000, 57.833],
+  ["M9", 125.000, 47.167],
+  ["M9", 125.000, 52.500],
+  ["M9", 125.000, 57.833],
+  ["M9", 119.000, 47.167],
+  ["M9", 119.000, 52.500],
+  ["M9", 119.000, 57.833],
+  ["M9", 197.000, 47.167],
+  ["M9", 197.000, 52.500],
+  ["M9", 197.000, 57.833],
+  ["M9", 191.000, 47.167],
+  ["M9", 191.000, 52.500],
+  ["M9", 191.000, 57.833],
+  ["M9", 185.000, 47.167],
+  ["M9", 185.000, 52.500],
+  ["M9", 185.000, 57.833],
+  ["M9", 269.000, 47.167],
+  ["M9", 269.000, 52.500],
+  ["M9", 269.000, 57.833],
+  ["M9", 263.000, 47.167],
+  ["M9", 263.000, 52.500],
+  ["M9", 263.000, 57.833],
+  ["M9", 257.000, 47.167],
+  ["M9", 257.000, 52.500],
+  ["M9", 257.000, 57.833],
+  ["M9", 341.000, 47.167],
+  ["M9", 341.000, 52.500],
+  ["M9", 341.000, 57.833],
+  ["M9", 335.000, 47.167],
+  ["M9", 335.000, 52.500],
+  ["M9", 335.000, 57.833],
+  ["M9", 329.000, 47.167],
+  ["M9", 329.000, 52.500],
+  ["M9", 329.000, 57.833],
+  ["M9", 407.000, 47.167],
+  ["M9", 407.000, 52.500],
+  ["M9", 407.000, 57.833],
+  ["M9", 401.000, 47.167],
+  ["M9", 401.000, 52.500],
+  ["M9", 401.000, 57.833],
+  ["M9", 395.000, 47.167],
+  ["M9", 395.000, 52.500],
+  ["M9", 395.000, 57.833],
+  ["M9", 479.000, 47.167],
+  ["M9", 479.000, 52.500],
+  ["M9", 479.000, 57.833],
+  ["M9", 473.000, 47.167],
+  ["M9", 473.000, 52.500],
+  ["M9", 473.000, 57.833],
+  ["M9", 467.000, 47.167],
+  ["M9", 467.000, 52.500],
+  ["M9", 467.000, 57.833],
+  ["M9", 551.000, 47.167],
+  ["M9", 551.000, 52.500],
+  ["M9", 551.000, 57.833],
+  ["M9", 545.000, 47.167],
+  ["M9", 545.000, 52.500],
+  ["M9", 545.000, 57.833],
+  ["M9", 539.000, 47.167],
+  ["M9", 539.000, 52.500],
+  ["M9", 539.000, 57.833],
+  ["M9", 23.000, 82.167],
+  ["M9", 23.000, 87.500],
+  ["M9", 23.000, 92.833],
+  ["M9", 17.000, 82.167],
+  ["M9", 17.000, 87.500],
+  ["M9", 17.000, 92.833],
+  ["M9", 11.000, 82.167],
+  ["M9", 11.000, 87.500],
+  ["M9", 11.000, 92.833],
+  ["M9", 95.000, 82.167],
+  ["M9", 95.000, 87.500],
+  ["M9", 95.000, 92.833],
+  ["M9", 89.000, 82.167],
+  ["M9", 89.000, 87.500],
+  ["M9", 89.000, 92.833],
+  ["M9", 83.000, 82.167],
+  ["M9", 83.000, 87.500],
+  ["M9", 83.000, 92.833],
+  ["M9", 161.000, 82.167],
+  ["M9", 161.000, 87.500],
+  ["M9", 161.000, 92.833],
+  ["M9", 155.000, 82.167],
+  ["M9", 155.000, 87.500],
+  ["M9", 155.000, 92.833],
+  ["M9", 149.000, 82.167],
+  ["M9", 149.000, 87.500],
+  ["M9", 149.000, 92.833],
+  ["M9", 233.000, 82.167],
+  ["M9", 233.000, 87.500],
+  ["M9", 233.000, 92.833],
+  ["M9", 227.000, 82.167],
+  ["M9", 227.000, 87.500],
+  ["M9", 227.000, 92.833],
+  ["M9", 221.000, 82.167],
+  ["M9", 221.000, 87.500],
+  ["M9", 221.000, 92.833],
+  ["M9", 305.000, 82.167],
+  ["M9", 305.000, 87.500],
+  ["M9", 305.000, 92.833],
+  ["M9", 299.000, 82.167],
+  ["M9", 299.000, 87.500],
+  ["M9", 299.000, 92.833],
+  ["M9", 293.000, 82.167],
+  ["M9", 293.000, 87.500],
+  ["M9", 293.000, 92.833],
+  ["M9", 371.000, 82.167],
+  ["M9", 371.000, 87.500],
+  ["M9", 371.000, 92.833],
+  ["M9", 365.000, 82.167],
+  ["M9", 365.000, 87.500],
+  ["M9", 365.000, 92.833],
+  ["M9", 359.000, 82.167],
+  ["M9", 359.000, 87.500],
+  ["M9", 359.000, 92.833],
+  ["M9", 443.000, 82.167],
+  ["M9", 443.000, 87.500],
+  ["M9", 443.000, 92.833],
+  ["M9", 437.000, 82.167],
+  ["M9", 437.000, 87.500],
+  ["M9", 437.000, 92.833],
+  ["M9", 431.000, 82.167],
+  ["M9", 431.000, 87.500],
+  ["M9", 431.000, 92.833],
+  ["M9", 515.000, 82.167],
+  ["M9", 515.000, 87.500],
+  ["M9", 515.000, 92.833],
+  ["M9", 509.000, 82.167],
+  ["M9", 509.000, 87.500],
+  ["M9", 509.000, 92.833],
+  ["M9", 503.000, 82.167],
+  ["M9", 503.000, 87.500],
+  ["M9", 503.000, 92.833],
+  ["M9", 59.000, 117.167],
+  ["M9", 59.000, 122.500],
+  ["M9", 59.000, 127.833],
+  ["M9", 53.000, 117.167],
+  ["M9", 53.000, 122.500],
+  ["M9", 53.000, 127.833],
+  ["M9", 47.000, 117.167],
+  ["M9", 47.000, 122.500],
+  ["M9", 47.000, 127.833],
+  ["M9", 131.000, 117.167],
+  ["M9", 131.000, 122.500],
+  ["M9", 131.000, 127.833],
+  ["M9", 125.000, 117.167],
+  ["M9", 125.000, 122.500],
+  ["M9", 125.000, 127.833],
+  ["M9", 119.000, 117.167],
+  ["M9", 119.000, 122.500],
+  ["M9", 119.000, 127.833],
+  ["M9", 23.000, 152.167],
+  ["M9", 23.000, 157.500],
+  ["M9", 23.000, 162.833],
+  ["M9", 17.000, 152.167],
+  ["M9", 17.000, 157.500],
+  ["M9", 17.000, 162.833],
+  ["M9", 11.000, 152.167],
+  ["M9", 11.000, 157.500],
+  ["M9", 11.000, 162.833],
+  ["M9", 95.000, 152.167],
+  ["M9", 95.000, 157.500],
+  ["M9", 95.000, 162.833],
+  ["M9", 89.000, 152.167],
+  ["M9", 89.000, 157.500],
+  ["M9", 89.000, 162.833],
+  ["M9", 83.000, 152.167],
+  ["M9", 83.000, 157.500],
+  ["M9", 83.000, 162.833],
+  ["M9", 59.000, 187.167],
+  ["M9", 59.000, 192.500],
+  ["M9", 59.000, 197.833],
+  ["M9", 53.000, 187.167],
+  ["M9", 53.000, 192.500],
+  ["M9", 53.000, 197.833],
+  ["M9", 47.000, 187.167],
+  ["M9", 47.000, 192.500],
+  ["M9", 47.000, 197.833],
+  ["M9", 131.000, 187.167],
+  ["M9", 131.000, 192.500],
+  ["M9", 131.000, 197.833],
+  ["M9", 125.000, 187.167],
+  ["M9", 125.000, 192.500],
+  ["M9", 125.000, 197.833],
+  ["M9", 119.000, 187.167],
+  ["M9", 119.000, 192.500],
+  ["M9", 119.000, 197.833],
+  ["M9", 23.000, 222.167],
+  ["M9", 23.000, 227.500],
+  ["M9", 23.000, 232.833],
+  ["M9", 17.000, 222.167],
+  ["M9", 17.000, 227.500],
+  ["M9", 17.000, 232.833],
+  ["M9", 11.000, 222.167],
+  ["M9", 11.000, 227.500],
+  ["M9", 11.000, 232.833],
+  ["M9", 95.000, 222.167],
+  ["M9", 95.000, 227.500],
+  ["M9", 95.000, 232.833],
+  ["M9", 89.000, 222.167],
+  ["M9", 89.000, 227.500],
+  ["M9", 89.000, 232.833],
+  ["M9", 83.000, 222.167],
+  ["M9", 83.000, 227.500],
+  ["M9", 83.000, 232.833],
+  ["M9", 59.000, 257.167],
+  ["M9", 59.000, 262.500],
+  ["M9", 59.000, 267.833],
+  ["M9", 53.000, 257.167],
+  ["M9", 53.000, 262.500],
+  ["M9", 53.000, 267.833],
+  ["M9", 47.000, 257.167],
+  ["M9", 47.000, 262.500],
+  ["M9", 47.000, 267.833],
+  ["M9", 131.000, 257.167],
+  ["M9", 131.000, 262.500],
+  ["M9", 131.000, 267.833],
+  ["M9", 125.000, 257.167],
+  ["M9", 125.000, 262.500],
+  ["M9", 125.000, 267.833],
+  ["M9", 119.000, 257.167],
+  ["M9", 119.000, 262.500],
+  ["M9", 119.000, 267.833],
+  ["M9", 23.000, 292.167],
+  ["M9", 23.000, 297.500],
+  ["M9", 23.000, 302.833],
+  ["M9", 17.000, 292.167],
+  ["M9", 17.000, 297.500],
+  ["M9", 17.000, 302.833],
+  ["M9", 11.000, 292.167],
+  ["M9", 11.000, 297.500],
+  ["M9", 11.000, 302.833],
+  ["M9", 95.000, 292.167],
+  ["M9", 95.000, 297.500],
+  ["M9", 95.000, 302.833],
+  ["M9", 89.000, 292.167],
+  ["M9", 89.000, 297.500],
+  ["M9", 89.000, 302.833],
+  ["M9", 83.000, 292.167],
+  ["M9", 83.000, 297.500],
+  ["M9", 83.000, 302.833],
+  ["M9", 59.000, 327.167],
+  ["M9", 59.000, 332.500],
+  ["M9", 59.000, 337.833],
+  ["M9", 53.000, 327.167],
+  ["M9", 53.000, 332.500],
+  ["M9", 53.000, 337.833],
+  ["M9", 47.000, 327.167],
+  ["M9", 47.000, 332.500],
+  ["M9", 47.000, 337.833],
+  ["M9", 131.000, 327.167],
+  ["M9", 131.000, 332.500],
+  ["M9", 131.000, 337.833],
+  ["M9", 125.000, 327.167],
+  ["M9", 125.000, 332.500],
+  ["M9", 125.000, 337.833],
+  ["M9", 119.000, 327.167],
+  ["M9", 119.000, 332.500],
+  ["M9", 119.000, 337.833],
+  ["M9", 23.000, 362.167],
+  ["M9", 23.000, 367.500],
+  ["M9", 23.000, 372.833],
+  ["M9", 17.000, 362.167],
+  ["M9", 17.000, 367.500],
+  ["M9", 17.000, 372.833],
+  ["M9", 11.000, 362.167],
+  ["M9", 11.000, 367.500],
+  ["M9", 11.000, 372.833],
+  ["M9", 95.000, 362.167],
+  ["M9", 95.000, 367.500],
+  ["M9", 95.000, 372.833],
+  ["M9", 89.000, 362.167],
+  ["M9", 89.000, 367.500],
+  ["M9", 89.000, 372.833],
+  ["M9", 83.000, 362.167],
+  ["M9", 83.000, 367.500],
+  ["M9", 83.000, 372.833],
+  ["M9", 59.000, 397.167],
+  ["M9", 59.000, 402.500],
+  ["M9", 59.000, 407.833],
+  ["M9", 53.000, 397.167],
+  ["M9", 53.000, 402.500],
+  ["M9", 53.000, 407.833],
+  ["M9", 47.000, 397.167],
+  ["M9", 47.000, 402.500],
+  ["M9", 47.000, 407.833],
+  ["M9", 131.000, 397.167],
+  ["M9", 131.000, 402.500],
+  ["M9", 131.000, 407.833],
+  ["M9", 125.000, 397.167],
+  ["M9", 125.000, 402.500],
+  ["M9", 125.000, 407.833],
+  ["M9", 119.000, 397.167],
+  ["M9", 119.000, 402.500],
+  ["M9", 119.000, 407.833],
+  ["M9", 23.000, 432.167],
+  ["M9", 23.000, 437.500],
+  ["M9", 23.000, 442.833],
+  ["M9", 17.000, 432.167],
+  ["M9", 17.000, 437.500],
+  ["M9", 17.000, 442.833],
+  ["M9", 11.000, 432.167],
+  ["M9", 11.000, 437.500],
+  ["M9", 11.000, 442.833],
+  ["M9", 95.000, 432.167],
+  ["M9", 95.000, 437.500],
+  ["M9", 95.000, 442.833],
+  ["M9", 89.000, 432.167],
+  ["M9", 89.000, 437.500],
+  ["M9", 89.000, 442.833],
+  ["M9", 83.000, 432.167],
+  ["M9", 83.000, 437.500],
+  ["M9", 83.000, 442.833],
+  ["M9", 59.000, 467.167],
+  ["M9", 59.000, 472.500],
+  ["M9", 59.000, 477.833],
+  ["M9", 53.000, 467.167],
+  ["M9", 53.000, 472.500],
+  ["M9", 53.000, 477.833],
+  ["M9", 47.000, 467.167],
+  ["M9", 47.000, 472.500],
+  ["M9", 47.000, 477.833],
+  ["M9", 131.000, 467.167],
+  ["M9", 131.000, 472.500],
+  ["M9", 131.000, 477.833],
+  ["M9", 125.000, 467.167],
+  ["M9", 125.000, 472.500],
+  ["M9", 125.000, 477.833],
+  ["M9", 119.000, 467.167],
+  ["M9", 119.000, 472.500],
+  ["M9", 119.000, 477.833],
+  ["M9", 23.000, 502.167],
+  ["M9", 23.000, 507.500],
+  ["M9", 23.000, 512.833],
+  ["M9", 17.000, 502.167],
+  ["M9", 17.000, 507.500],
+  ["M9", 17.000, 512.833],
+  ["M9", 11.000, 502.167],
+  ["M9", 11.000, 507.500],
+  ["M9", 11.000, 512.833],
+  ["M9", 95.000, 502.167],
+  ["M9", 95.000, 507.500],
+  ["M9", 95.000, 512.833],
+  ["M9", 89.000, 502.167],
+  ["M9", 89.000, 507.500],
+  ["M9", 89.000, 512.833],
+  ["M9", 83.000, 502.167],
+  ["M9", 83.000, 507.500],
+  ["M9", 83.000, 512.833],
+  ["M9", 59.000, 537.167],
+  ["M9", 59.000, 542.500],
+  ["M9", 59.000, 547.833],
+  ["M9", 53.000, 537.167],
+  ["M9", 53.000, 542.500],
+  ["M9", 53.000, 547.833],
+  ["M9", 47.000, 537.167],
+  ["M9", 47.000, 542.500],
+  ["M9", 47.000, 547.833],
+  ["M9", 131.000, 537.167],
+  ["M9", 131.000, 542.500],
+  ["M9", 131.000, 547.833],
+  ["M9", 125.000, 537.167],
+  ["M9", 125.000, 542.500],
+  ["M9", 125.000, 547.833],
+  ["M9", 119.000, 537.167],
+  ["M9", 119.000, 542.500],
+  ["M9", 119.000, 547.833],
+  ["M9", 23.000, 572.167],
+  ["M9", 23.000, 577.500],
+  ["M9", 23.000, 582.833],
+  ["M9", 17.000, 572.167],
+  ["M9", 17.000, 577.500],
+  ["M9", 17.000, 582.833],
+  ["M9", 11.000, 572.167],
+  ["M9", 11.000, 577.500],
+  ["M9", 11.000, 582.833],
+  ["M9", 95.000, 572.167],
+  ["M9", 95.000, 577.500],
+  ["M9", 95.000, 582.833],
+  ["M9", 89.000, 572.167],
+  ["M9", 89.000, 577.500],
+  ["M9", 89.000, 582.833],
+  ["M9", 83.000, 572.167],
+  ["M9", 83.000, 577.500],
+  ["M9", 83.000, 582.833],
+  ["M9", 59.000, 607.167],
+  ["M9", 59.000, 612.500],
+  ["M9", 59.000, 617.833],
+  ["M9", 53.000, 607.167],
+  ["M9", 53.000, 612.500],
+  ["M9", 53.000, 617.833],
+  ["M9", 47.000, 607.167],
+  ["M9", 47.000, 612.500],
+  ["M9", 47.000, 617.833],
+  ["M9", 131.000, 607.167],
+  ["M9", 131.000, 612.500],
+  ["M9", 131.000, 617.833],
+  ["M9", 125.000, 607.167],
+  ["M9", 125.000, 612.500],
+  ["M9", 125.000, 617.833],
+  ["M9", 119.000, 607.167],
+  ["M9", 119.000, 612.500],
+  ["M9", 119.000, 617.833],
+  ["M9", 23.000, 642.167],
+  ["M9", 23.000, 647.500],
+  ["M9", 23.000, 652.833],
+  ["M9", 17.000, 642.167],
+  ["M9", 17.000, 647.500],
+  ["M9", 17.000, 652.833],
+  ["M9", 11.000, 642.167],
+  ["M9", 11.000, 647.500],
+  ["M9", 11.000, 652.833],
+  ["M9", 95.000, 642.167],
+  ["M9", 95.000, 647.500],
+  ["M9", 95.000, 652.833],
+  ["M9", 89.000, 642.167],
+  ["M9", 89.000, 647.500],
+  ["M9", 89.000, 652.833],
+  ["M9", 83.000, 642.167],
+  ["M9", 83.000, 647.500],
+  ["M9", 83.000, 652.833]
 ]
 sources.VSS = [
-  ["M9", 45.200, 44.667],
-  ["M9", 45.200, 50.000],
-  ["M9", 45.200, 55.333],
-  ["M9", 110.000, 44.667],
-  ["M9", 110.000, 50.000],
-  ["M9", 110.000, 55.333],
-  ["M9", 153.200, 44.667],
-  ["M9", 153.200, 50.000],
-  ["M9", 153.200, 55.333],
-  ["M9", 196.400, 44.667],
-  ["M9", 196.400, 50.000],
-  ["M9", 196.400, 55.333],
-  ["M9", 239.600, 44.667],
-  ["M9", 239.600, 50.000],
-  ["M9", 239.600, 55.333],
-  ["M9", 304.400, 44.667],
-  ["M9", 304.400, 50.000],
-  ["M9", 304.400, 55.333],
-  ["M9", 347.600, 44.667],
-  ["M9", 347.600, 50.000],
-  ["M9", 347.600, 55.333],
-  ["M9", 390.800, 44.667],
-  ["M9", 390.800, 50.000],
-  ["M9", 390.800, 55.333],
-  ["M9", 455.600, 44.667],
-  ["M9", 455.600, 50.000],
-  ["M9", 455.600, 55.333],
-  ["M9", 498.800, 44.667],
-  ["M9", 498.800, 50.000],
-  ["M9", 498.800, 55.333],
-  ["M9", 542.000, 44.667],
-  ["M9", 542.000, 50.000],
-  ["M9", 542.000, 55.333],
-  ["M9", 45.200, 94.667],
-  ["M9", 45.200, 100.000],
-  ["M9", 45.200, 105.333],
-  ["M9", 110.000, 94.667],
-  ["M9", 110.000, 100.000],
-  ["M9", 110.000, 105.333],
-  ["M9", 153.200, 94.667],
-  ["M9", 153.200, 100.000],
-  ["M9", 153.200, 105.333],
-  ["M9", 196.400, 94.667],
-  ["M9", 196.400, 100.000],
-  ["M9", 196.400, 105.333],
-  ["M9", 239.600, 94.667],
-  ["M9", 239.600, 100.000],
-  ["M9", 239.600, 105.333],
-  ["M9", 304.400, 94.667],
-  ["M9", 304.400, 100.000],
-  ["M9", 304.400, 105.333],
-  ["M9", 347.600, 94.667],
-  ["M9", 347.600, 100.000],
-  ["M9", 347.600, 105.333],
-  ["M9", 390.800, 94.667],
-  ["M9", 390.800, 100.000],
-  ["M9", 390.800, 105.333],
-  ["M9", 455.600, 94.667],
-  ["M9", 455.600, 100.000],
-  ["M9", 455.600, 105.333],
-  ["M9", 498.800, 94.667],
-  ["M9", 498.800, 100.000],
-  ["M9", 498.800, 105.333],
-  ["M9", 542.000, 94.667],
-  ["M9", 542.000, 100.000],
-  ["M9", 542.000, 105.333],
-  ["M9", 45.200, 144.667],
-  ["M9", 45.200, 150.000],
-  ["M9", 45.200, 155.333],
-  ["M9", 110.000, 144.667],
-  ["M9", 110.000, 150.000],
-  ["M9", 110.000, 155.333],
-  ["M9", 45.200, 194.667],
-  ["M9", 45.200, 200.000],
-  ["M9", 45.200, 205.333],
-  ["M9", 110.000, 194.667],
-  ["M9", 110.000, 200.000],
-  ["M9", 110.000, 205.333],
-  ["M9", 45.200, 244.667],
-  ["M9", 45.200, 250.000],
-  ["M9", 45.200, 255.333],
-  ["M9", 110.000, 244.667],
-  ["M9", 110.000, 250.000],
-  ["M9", 110.000, 255.333],
-  ["M9", 45.200, 294.667],
-  ["M9", 45.200, 300.000],
-  ["M9", 45.200, 305.333],
-  ["M9", 110.000, 294.667],
-  ["M9", 110.000, 300.000],
-  ["M9", 110.000, 305.333],
-  ["M9", 45.200, 344.667],
-  ["M9", 45.200, 350.000],
-  ["M9", 45.200, 355.333],
-  ["M9", 110.000, 344.667],
-  ["M9", 110.000, 350.000],
-  ["M9", 110.000, 355.333],
-  ["M9", 45.200, 394.667],
-  ["M9", 45.200, 400.000],
-  ["M9", 45.200, 405.333],
-  ["M9", 110.000, 394.667],
-  ["M9", 110.000, 400.000],
-  ["M9", 110.000, 405.333],
-  ["M9", 45.200, 444.667],
-  ["M9", 45.200, 450.000],
-  ["M9", 45.200, 455.333],
-  ["M9", 110.000, 444.667],
-  ["M9", 110.000, 450.000],
-  ["M9", 110.000, 455.333],
-  ["M9", 45.200, 494.667],
-  ["M9", 45.200, 500.000],
-  ["M9", 45.200, 505.333],
-  ["M9", 110.000, 494.667],
-  ["M9", 110.000, 500.000],
-  ["M9", 110.000, 505.333],
-  ["M9", 45.200, 544.667],
-  ["M9", 45.200, 550.000],
-  ["M9", 45.200, 555.333],
-  ["M9", 110.000, 544.667],
-  ["M9", 110.000, 550.000],
-  ["M9", 110.000, 555.333],
-  ["M9", 45.200, 594.667],
-  ["M9", 45.200, 600.000],
-  ["M9", 45.200, 605.333],
-  ["M9", 110.000, 594.667],
-  ["M9", 110.000, 600.000],
-  ["M9", 110.000, 605.333],
-  ["M9", 45.200, 644.667],
-  ["M9", 45.200, 650.000],
-  ["M9", 45.200, 655.333],
-  ["M9", 110.000, 644.667],
-  ["M9", 110.000, 650.000],
-  ["M9", 110.000, 655.333]
+  ["M9", 56.000, 12.167],
+  ["M9", 56.000, 17.500],
+  ["M9", 56.000, 22.833],
+  ["M9", 50.000, 12.167],
+  ["M9", 50.000, 17.500],
+  ["M9", 50.000, 22.833],
+  ["M9", 44.000, 12.167],
+  ["M9", 44.000, 17.500],
+  ["M9", 44.000, 22.833],
+  ["M9", 128.000, 12.167],
+  ["M9", 128.000, 17.500],
+  ["M9", 128.000, 22.833],
+  ["M9", 122.000, 12.167],
+  ["M9", 122.000, 17.500],
+  ["M9", 122.000, 22.833],
+  ["M9", 116.000, 12.167],
+  ["M9", 116.000, 17.500],
+  ["M9", 116.000, 22.833],
+  ["M9", 200.000, 12.167],
+  ["M9", 200.000, 17.500],
+  ["M9", 200.000, 22.833],
+  ["M9", 194.000, 12.167],
+  ["M9", 194.000, 17.500],
+  ["M9", 194.000, 22.833],
+  ["M9", 188.000, 12.167],
+  ["M9", 188.000, 17.500],
+  ["M9", 188.000, 22.833],
+  ["M9", 266.000, 12.167],
+  ["M9", 266.000, 17.500],
+  ["M9", 266.000, 22.833],
+  ["M9", 260.000, 12.167],
+  ["M9", 260.000, 17.500],
+  ["M9", 260.000, 22.833],
+  ["M9", 254.000, 12.167],
+  ["M9", 254.000, 17.500],
+  ["M9", 254.000, 22.833],
+  ["M9", 338.000, 12.167],
+  ["M9", 338.000, 17.500],
+  ["M9", 338.000, 22.833],
+  ["M9", 332.000, 12.167],
+  ["M9", 332.000, 17.500],
+  ["M9", 332.000, 22.833],
+  ["M9", 326.000, 12.167],
+  ["M9", 326.000, 17.500],
+  ["M9", 326.000, 22.833],
+  ["M9", 410.000, 12.167],
+  ["M9", 410.000, 17.500],
+  ["M9", 410.000, 22.833],
+  ["M9", 404.000, 12.167],
+  ["M9", 404.000, 17.500],
+  ["M9", 404.000, 22.833],
+  ["M9", 398.000, 12.167],
+  ["M9", 398.000, 17.500],
+  ["M9", 398.000, 22.833],
+  ["M9", 476.000, 12.167],
+  ["M9", 476.000, 17.500],
+  ["M9", 476.000, 22.833],
+  ["M9", 470.000, 12.167],
+  ["M9", 470.000, 17.500],
+  ["M9", 470.000, 22.833],
+  ["M9", 464.000, 12.167],
+  ["M9", 464.000, 17.500],
+  ["M9", 464.000, 22.833],
+  ["M9", 548.000, 12.167],
+  ["M9", 548.000, 17.500],
+  ["M9", 548.000, 22.833],
+  ["M9", 542.000, 12.167],
+  ["M9", 542.000, 17.500],
+  ["M9", 542.000, 22.833],
+  ["M9", 536.000, 12.167],
+  ["M9", 536.000, 17.500],
+  ["M9", 536.000, 22.833],
+  ["M9", 26.000, 47.167],
+  ["M9", 26.000, 52.500],
+  ["M9", 26.000, 57.833],
+  ["M9", 20.000, 47.167],
+  ["M9", 20.000, 52.500],
+  ["M9", 20.000, 57.833],
+  ["M9", 14.000, 47.167],
+  ["M9", 14.000, 52.500],
+  ["M9", 14.000, 57.833],
+  ["M9", 92.000, 47.167],
+  ["M9", 92.000, 52.500],
+  ["M9", 92.000, 57.833],
+  ["M9", 86.000, 47.167],
+  ["M9", 86.000, 52.500],
+  ["M9", 86.000, 57.833],
+  ["M9", 80.000, 47.167],
+  ["M9", 80.000, 52.500],
+  ["M9", 80.000, 57.833],
+  ["M9", 164.000, 47.167],
+  ["M9", 164.000, 52.500],
+  ["M9", 164.000, 57.833],
+  ["M9", 158.000, 47.167],
+  ["M9", 158.000, 52.500],
+  ["M9", 158.000, 57.833],
+  ["M9", 152.000, 47.167],
+  ["M9", 152.000, 52.500],
+  ["M9", 152.000, 57.833],
+  ["M9", 236.000, 47.167],
+  ["M9", 236.000, 52.500],
+  ["M9", 236.000, 57.833],
+  ["M9", 230.000, 47.167],
+  ["M9", 230.000, 52.500],
+  ["M9", 230.000, 57.833],
+  ["M9", 224.000, 47.167],
+  ["M9", 224.000, 52.500],
+  ["M9", 224.000, 57.833],
+  ["M9", 302.000, 47.167],
+  ["M9", 302.000, 52.500],
+  ["M9", 302.000, 57.833],
+  ["M9", 296.000, 47.167],
+  ["M9", 296.000, 52.500],
+  ["M9", 296.000, 57.833],
+  ["M9", 290.000, 47.167],
+  ["M9", 290.000, 52.500],
+  ["M9", 290.000, 57.833],
+  ["M9", 374.000, 47.167],
+  ["M9", 374.000, 52.500],
+  ["M9", 374.000, 57.833],
+  ["M9", 368.000, 47.167],
+  ["M9", 368.000, 52.500],
+  ["M9", 368.000, 57.833],
+  ["M9", 362.000, 47.167],
+  ["M9", 362.000, 52.500],
+  ["M9", 362.000, 57.833],
+  ["M9", 446.000, 47.167],
+  ["M9", 446.000, 52.500],
+  ["M9", 446.000, 57.833],
+  ["M9", 440.000, 47.167],
+  ["M9", 440.000, 52.500],
+  ["M9", 440.000, 57.833],
+  ["M9", 434.000, 47.167],
+  ["M9", 434.000, 52.500],
+  ["M9", 434.000, 57.833],
+  ["M9", 512.000, 47.167],
+  ["M9", 512.000, 52.500],
+  ["M9", 512.000, 57.833],
+  ["M9", 506.000, 47.167],
+  ["M9", 506.000, 52.500],
+  ["M9", 506.000, 57.833],
+  ["M9", 500.000, 47.167],
+  ["M9", 500.000, 52.500],
+  ["M9", 500.000, 57.833],
+  ["M9", 56.000, 82.167],
+  ["M9", 56.000, 87.500],
+  ["M9", 56.000, 92.833],
+  ["M9", 50.000, 82.167],
+  ["M9", 50.000, 87.500],
+  ["M9", 50.000, 92.833],
+  ["M9", 44.000, 82.167],
+  ["M9", 44.000, 87.500],
+  ["M9", 44.000, 92.833],
+  ["M9", 128.000, 82.167],
+  ["M9", 128.000, 87.500],
+  ["M9", 128.000, 92.833],
+  ["M9", 122.000, 82.167],
+  ["M9", 122.000, 87.500],
+  ["M9", 122.000, 92.833],
+  ["M9", 116.000, 82.167],
+  ["M9", 116.000, 87.500],
+  ["M9", 116.000, 92.833],
+  ["M9", 200.000, 82.167],
+  ["M9", 200.000, 87.500],
+  ["M9", 200.000, 92.833],
+  ["M9", 194.000, 82.167],
+  ["M9", 194.000, 87.500],
+  ["M9", 194.000, 92.833],
+  ["M9", 188.000, 82.167],
+  ["M9", 188.000, 87.500],
+  ["M9", 188.000, 92.833],
+  ["M9", 266.000, 82.167],
+  ["M9", 266.000, 87.500],
+  ["M9", 266.000, 92.833],
+  ["M9", 260.000, 82.167],
+  ["M9", 260.000, 87.500],
+  ["M9", 260.000, 92.833],
+  ["M9", 254.000, 82.167],
+  ["M9", 254.000, 87.500],
+  ["M9", 254.000, 92.833],
+  ["M9", 338.000, 82.167],
+  ["M9", 338.000, 87.500],
+  ["M9", 338.000, 92.833],
+  ["M9", 332.000, 82.167],
+  ["M9", 332.000, 87.500],
+  ["M9", 332.000, 92.833],
+  ["M9", 326.000, 82.167],
+  ["M9", 326.000, 87.500],
+  ["M9", 326.000, 92.833],
+  ["M9", 410.000, 82.167],
+  ["M9", 410.000, 87.500],
+  ["M9", 410.000, 92.833],
+  ["M9", 404.000, 82.167],
+  ["M9", 404.000, 87.500],
+  ["M9", 404.000, 92.833],
+  ["M9", 398.000, 82.167],
+  ["M9", 398.000, 87.500],
+  ["M9", 398.000, 92.833],
+  ["M9", 476.000, 82.167],
+  ["M9", 476.000, 87.500],
+  ["M9", 476.000, 92.833],
+  ["M9", 470.000, 82.167],
+  ["M9", 470.000, 87.500],
+  ["M9", 470.000, 92.833],
+  ["M9", 464.000, 82.167],
+  ["M9", 464.000, 87.500],
+  ["M9", 464.000, 92.833],
+  ["M9", 548.000, 82.167],
+  ["M9", 548.000, 87.500],
+  ["M9", 548.000, 92.833],
+  ["M9", 542.000, 82.167],
+  ["M9", 542.000, 87.500],
+  ["M9", 542.000, 92.833],
+  ["M9", 536.000, 82.167],
+  ["M9", 536.000, 87.500],
+  ["M9", 536.000, 92.833],
+  ["M9", 26.000, 117.167],
+  ["M9", 26.000, 122.500],
+  ["M9", 26.000, 127.833],
+  ["M9", 20.000, 117.167],
+  ["M9", 20.000, 122.500],
+  ["M9", 20.000, 127.833],
+  ["M9", 14.000, 117.167],
+  ["M9", 14.000, 122.500],
+  ["M9", 14.000, 127.833],
+  ["M9", 92.000, 117.167],
+  ["M9", 92.000, 122.500],
+  ["M9", 92.000, 127.833],
+  ["M9", 86.000, 117.167],
+  ["M9", 86.000, 122.500],
+  ["M9", 86.000, 127.833],
+  ["M9", 80.000, 117.167],
+  ["M9", 80.000, 122.500],
+  ["M9", 80.000, 127.833],
+  ["M9", 56.000, 152.167],
+  ["M9", 56.000, 157.500],
+  ["M9", 56.000, 162.833],
+  ["M9", 50.000, 152.167],
+  ["M9", 50.000, 157.500],
+  ["M9", 50.000, 162.833],
+  ["M9", 44.000, 152.167],
+  ["M9", 44.000, 157.500],
+  ["M9", 44.000, 162.833],
+  ["M9", 128.000, 152.167],
+  ["M9", 128.000, 157.500],
+  ["M9", 128.000, 162.833],
+  ["M9", 122.000, 152.167],
+  ["M9", 122.000, 157.500],
+  ["M9", 122.000, 162.833],
+  ["M9", 116.000, 152.167],
+  ["M9", 116.000, 157.500],
+  ["M9", 116.000, 162.833],
+  ["M9", 26.000, 187.167],
+  ["M9", 26.000, 192.500],
+  ["M9", 26.000, 197.833],
+  ["M9", 20.000, 187.167],
+  ["M9", 20.000, 192.500],
+  ["M9", 20.000, 197.833],
+  ["M9", 14.000, 187.167],
+  ["M9", 14.000, 192.500],
+  ["M9", 14.000, 197.833],
+  ["M9", 92.000, 187.167],
+  ["M9", 92.000, 192.500],
+  ["M9", 92.000, 197.833],
+  ["M9", 86.000, 187.167],
+  ["M9", 86.000, 192.500],
+  ["M9", 86.000, 197.833],
+  ["M9", 80.000, 187.167],
+  ["M9", 80.000, 192.500],
+  ["M9", 80.000, 197.833],
+  ["M9", 56.000, 222.167],
+  ["M9", 56.000, 227.500],
+  ["M9", 56.000, 232.833],
+  ["M9", 50.000, 222.167],
+  ["M9", 50.000, 227.500],
+  ["M9", 50.000, 232.833],
+  ["M9", 44.000, 222.167],
+  ["M9", 44.000, 227.500],
+  ["M9", 44.000, 232.833],
+  ["M9", 128.000, 222.167],
+  ["M9", 128.000, 227.500],
+  ["M9", 128.000, 232.833],
+  ["M9", 122.000, 222.167],
+  ["M9", 122.000, 227.500],
+  ["M9", 122.000, 232.833],
+  ["M9", 116.000, 222.167],
+  ["M9", 116.000, 227.500],
+  ["M9", 116.000, 232.833],
+  ["M9", 26.000, 257.167],
+  ["M9", 26.000, 262.500],
+  ["M9", 26.000, 267.833],
+  ["M9", 20.000, 257.167],
+  ["M9", 20.000, 262.500],
+  ["M9", 20.000, 267.833],
+  ["M9", 14.000, 257.167],
+  ["M9", 14.000, 262.500],
+  ["M9", 14.000, 267.833],
+  ["M9", 92.000, 257.167],
+  ["M9", 92.000, 262.500],
+  ["M9", 92.000, 267.833],
+  ["M9", 86.000, 257.167],
+  ["M9", 86.000, 262.500],
+  ["M9", 86.000, 267.833],
+  ["M9", 80.000, 257.167],
+  ["M9", 80.000, 262.500],
+  ["M9", 80.000, 267.833],
+  ["M9", 56.000, 292.167],
+  ["M9", 56.000, 297.500],
+  ["M9", 56.000, 302.833],
+  ["M9", 50.000, 292.167],
+  ["M9", 50.000, 297.500],
+  ["M9", 50.000, 302.833],
+  ["M9", 44.000, 292.167],
+  ["M9", 44.000, 297.500],
+  ["M9", 44.000, 302.833],
+  ["M9", 128.000, 292.167],
+  ["M9", 128.000, 297.500],
+  ["M9", 128.000, 302.833],
+  ["M9", 122.000, 292.167],
+  ["M9", 122.000, 297.500],
+  ["M9", 122.000, 302.833],
+  ["M9", 116.000, 292.167],
+  ["M9", 116.000, 297.500],
+  ["M9", 116.000, 302.833],
+  ["M9", 26.000, 327.167],
+  ["M9", 26.000, 332.500],
+  ["M9", 26.000, 337.833],
+  ["M9", 20.000, 327.167],
+  ["M9", 20.000, 332.500],
+  ["M9", 20.000, 337.833],
+  ["M9", 14.000, 327.167],
+  ["M9", 14.000, 332.500],
+  ["M9", 14.000, 337.833],
+  ["M9", 92.000, 327.167],
+  ["M9", 92.000, 332.500],
+  ["M9", 92.000, 337.833],
+  ["M9", 86.000, 327.167],
+  ["M9", 86.000, 332.500],
+  ["M9", 86.000, 337.833],
+  ["M9", 80.000, 327.167],
+  ["M9", 80.000, 332.500],
+  ["M9", 80.000, 337.833],
+  ["M9", 56.000, 362.167],
+  ["M9", 56.000, 367.500],
+  ["M9", 56.000, 372.833],
+  ["M9", 50.000, 362.167],
+  ["M9", 50.000, 367.500],
+  ["M9", 50.000, 372.833],
+  ["M9", 44.000, 362.167],
+  ["M9", 44.000, 367.500],
+  ["M9", 44.000, 372.833],
+  ["M9", 128.000, 362.167],
+  ["M9", 128.000, 367.500],
+  ["M9", 128.000, 372.833],
+  ["M9", 122.000, 362.167],
+  ["M9", 122.000, 367.500],
+  ["M9", 122.000, 372.833],
+  ["M9", 116.000, 362.167],
+  ["M9", 116.000, 367.500],
+  ["M9", 116.000, 372.833],
+  ["M9", 26.000, 397.167],
+  ["M9", 26.000, 402.500],
+  ["M9", 26.000, 407.833],
+  ["M9", 20.000, 397.167],
+  ["M9", 20.000, 402.500],
+  ["M9", 20.000, 407.833],
+  ["M9", 14.000, 397.167],
+  ["M9", 14.000, 402.500],
+  ["M9", 14.000, 407.833],
+  ["M9", 92.000, 397.167],
+  ["M9", 92.000, 402.500],
+  ["M9", 92.000, 407.833],
+  ["M9", 86.000, 397.167],
+  ["M9", 86.000, 402.500],
+  ["M9", 86.000, 407.833],
+  ["M9", 80.000, 397.167],
+  ["M9", 80.000, 402.500],
+  ["M9", 80.000, 407.833],
+  ["M9", 56.000, 432.167],
+  ["M9", 56.000, 437.500],
+  ["M9", 56.000, 442.833],
+  ["M9", 50.000, 432.167],
+  ["M9", 50.000, 437.500],
+  ["M9", 50.000, 442.833],
+  ["M9", 44.000, 432.167],
+  ["M9", 44.000, 437.500],
+  ["M9", 44.000, 442.833],
+  ["M9", 128.000, 432.167],
+  ["M9", 128.000, 437.500],
+  ["M9", 128.000, 442.833],
+  ["M9", 122.000, 432.167],
+  ["M9", 122.000, 437.500],
+  ["M9", 122.000, 442.833],
+  ["M9", 116.000, 432.167],
+  ["M9", 116.000, 437.500],
+  ["M9", 116.000, 442.833],
+  ["M9", 26.000, 467.167],
+  ["M9", 26.000, 472.500],
+  ["M9", 26.000, 477.833],
+  ["M9", 20.000, 467.167],
+  ["M9", 20.000, 472.500],
+  ["M9", 20.000, 477.833],
+  ["M9", 14.000, 467.167],
+  ["M9", 14.000, 472.500],
+  ["M9", 14.000, 477.833],
+  ["M9", 92.000, 467.167],
+  ["M9", 92.000, 472.500],
+  ["M9", 92.000, 477.833],
+  ["M9", 86.000, 467.167],
+  ["M9", 86.000, 472.500],
+  ["M9", 86.000, 477.833],
+  ["M9", 80.000, 467.167],
+  ["M9", 80.000, 472.500],
+  ["M9", 80.000, 477.833],
+  ["M9", 56.000, 502.167],
+  ["M9", 56.000, 507.500],
+  ["M9", 56.000, 512.833],
+  ["M9", 50.000, 502.167],
+  ["M9", 50.000, 507.500],
+  ["M9", 50.000, 512.833],
+  ["M9", 44.000, 502.167],
+  ["M9", 44.000, 507.500],
+  ["M9", 44.000, 512.833],
+  ["M9", 128.000, 502.167],
+  ["M9", 128.000, 507.500],
+  ["M9", 128.000, 512.833],
+  ["M9", 122.000, 502.167],
+  ["M9", 122.000, 507.500],
+  ["M9", 122.000, 512.833],
+  ["M9", 116.000, 502.167],
+  ["M9", 116.000, 507.500],
+  ["M9", 116.000, 512.833],
+  ["M9", 26.000, 537.167],
+  ["M9", 26.000, 542.500],
+  ["M9", 26.000, 547.833],
+  ["M9", 20.000, 537.167],
+  ["M9", 20.000, 542.500],
+  ["M9", 20.000, 547.833],
+  ["M9", 14.000, 537.167],
+  ["M9", 14.000, 542.500],
+  ["M9", 14.000, 547.833],
+  ["M9", 92.000, 537.167],
+  ["M9", 92.000, 542.500],
+  ["M9", 92.000, 547.833],
+  ["M9", 86.000, 537.167],
+  ["M9", 86.000, 542.500],
+  ["M9", 86.000, 547.833],
+  ["M9", 80.000, 537.167],
+  ["M9", 80.000, 542.500],
+  ["M9", 80.000, 547.833],
+  ["M9", 56.000, 572.167],
+  ["M9", 56.000, 577.500],
+  ["M9", 56.000, 582.833],
+  ["M9", 50.000, 572.167],
+  ["M9", 50.000, 577.500],
+  ["M9", 50.000, 582.833],
+  ["M9", 44.000, 572.167],
+  ["M9", 44.000, 577.500],
+  ["M9", 44.000, 582.833],
+  ["M9", 128.000, 572.167],
+  ["M9", 128.000, 577.500],
+  ["M9", 128.000, 582.833],
+  ["M9", 122.000, 572.167],
+  ["M9", 122.000, 577.500],
+  ["M9", 122.000, 582.833],
+  ["M9", 116.000, 572.167],
+  ["M9", 116.000, 577.500],
+  ["M9", 116.000, 582.833],
+  ["M9", 26.000, 607.167],
+  ["M9", 26.000, 612.500],
+  ["M9", 26.000, 617.833],
+  ["M9", 20.000, 607.167],
+  ["M9", 20.000, 612.500],
+  ["M9", 20.000, 617.833],
+  ["M9", 14.000, 607.167],
+  ["M9", 14.000, 612.500],
+  ["M9", 14.000, 617.833],
+  ["M9", 92.000, 607.167],
+  ["M9", 92.000, 612.500],
+  ["M9", 92.000, 617.833],
+  ["M9", 86.000, 607.167],
+  ["M9", 86.000, 612.500],
+  ["M9", 86.000, 617.833],
+  ["M9", 80.000, 607.167],
+  ["M9", 80.000, 612.500],
+  ["M9", 80.000, 617.833],
+  ["M9", 56.000, 642.167],
+  ["M9", 56.000, 647.500],
+  ["M9", 56.000, 652.833],
+  ["M9", 50.000, 642.167],
+  ["M9", 50.000, 647.500],
+  ["M9", 50.000, 652.833],
+  ["M9", 44.000, 642.167],
+  ["M9", 44.000, 647.500],
+  ["M9", 44.000, 652.833],
+  ["M9", 128.000, 642.167],
+  ["M9", 128.000, 647.500],
+  ["M9", 128.000, 652.833],
+  ["M9", 122.000, 642.167],
+  ["M9", 122.000, 647.500],
+  ["M9", 122.000, 652.833],
+  ["M9", 116.000, 642.167],
+  ["M9", 116.000, 647.500],
+  ["M9", 116.000, 652.833]
 ]

@@ -19,6 +19,13 @@ flat-timing:
 targets: $(LATENCY_LOG)
 	python3 flow/checks/targets.py $(CHECK_LEVELS) --signoff $(TARGET_SIGNOFF) --flat $(CHECK_OUT)/flat --latency-log $(LATENCY_LOG)
 
+# The top's static IR drop from the sign-off run, with the worst spot of each
+# net marked.
+runs/qrd_ir.png: $(TARGET_SIGNOFF)/qrd/ir/VDD.voltage.csv $(TARGET_SIGNOFF)/qrd/ir/VSS.voltage.csv flow/checks/ir_picture.py
+	python3 flow/checks/ir_picture.py --ir $(TARGET_SIGNOFF)/qrd/ir --out $@
+
+ir-picture: runs/qrd_ir.png
+
 # A level is copied only when its layout is newer than its netlist and chain
 # map, so not while it is being rebuilt.
 checks-snapshot:
@@ -85,4 +92,4 @@ targets-broken: $(LATENCY_LOG)
 	  echo "targets did not catch the long chain and the wide channel"; exit 1; \
 	fi
 
-.PHONY: flat-timing targets checks-snapshot flat-timing-broken targets-broken
+.PHONY: flat-timing targets checks-snapshot flat-timing-broken targets-broken ir-picture
