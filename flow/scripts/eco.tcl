@@ -41,7 +41,9 @@ proc electrical_violations {} {
 
 # The driver of every net with a pin over the slew or capacitance limit
 # becomes the strongest buffer of its threshold, and a gate gets such a
-# buffer behind it.
+# buffer behind it. A net whose driver is that buffer already spans more
+# than an engine, so it gets a repeater station of the same buffer in the
+# column channel nearest the middle of its span.
 proc strengthen_drivers {} {
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
   set drivers {}
@@ -54,7 +56,13 @@ proc strengthen_drivers {} {
       dict set drivers [get_full_name [$driver instance]] [list [$driver instance] $net]
     }
   }
+  set bands {}
+  set column_width 0
+  if {[llength $::early_clock_masters]} {
+    lassign [column_channels] bands column_width
+  }
   set count 0
+  set stations 0
   dict for {name pair} $drivers {
     lassign $pair cell net
     set inst [sta::sta_to_db_inst $cell]
@@ -62,21 +70,62 @@ proc strengthen_drivers {} {
     set master [[$inst getMaster] getName]
     if {![regexp {_ASAP7_75t_(\w+)$} $master -> flavour]} continue
     set strong BUFx12f_ASAP7_75t_$flavour
-    if {[string match BUF* $master]} {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [centre_of [$inst getBBox]] x y
+    if {[string match BUF* $master] && $master ne $strong} {
       # The repeaters in the channels' lanes are dont-touch so that repair
       # leaves them in place, and a new size keeps the place.
       set held [$inst isDoNotTouch]
       $inst setDoNotTouch 0
       replace_cell $cell $strong
       $inst setDoNotTouch $held
+      incr count
+    } elseif {[string match BUF* $master]} {
+      set far_y $y
+      foreach load $loads {
+        lassign [centre_of [[sta::sta_to_db_inst [$load instance]] getBBox]] lx ly
+        if {abs($ly - $y) > abs($far_y - $y)} {
+          set far_x $lx
+          set far_y $ly
+        }
+      }
+      if {$far_y == $y} continue
+      set middle [expr {($y + $far_y) / 2}]
+      set best ""
+      foreach band $bands {
+        set centre [expr {([lindex $band 0] + [lindex $band 1]) / 2}]
+        if {($centre - $y) * ($centre - $far_y) >= 0} continue
+        if {$best eq "" || abs($centre - $middle) < abs($best - $middle)} {
+          set best $centre
+        }
+      }
+      if {$best eq ""} continue
+      set station_x [expr {min(($x + $far_x) / 2, $column_width - [ord::microns_to_dbu 1.0])}]
+
+      # Loads that are lane repeaters are dont-touch, which insert_buffer
+      # would refuse, so they are freed around the insertion.
+      set held {}
+      foreach load $loads {
+        set load_inst [sta::sta_to_db_inst [$load instance]]
+        if {[$load_inst isDoNotTouch]} {
+          $load_inst setDoNotTouch 0
+          lappend held $load_inst
+        }
+      }
+      insert_buffer -buffer_cell $strong -load_pins $loads \
+        -location [list [ord::dbu_to_microns $station_x] [ord::dbu_to_microns $best]]
+      foreach load_inst $held {
+        $load_inst setDoNotTouch 1
+      }
+      incr stations
     } else {
-      lassign [centre_of [$inst getBBox]] x y
-      insert_buffer -buffer_cell $strong -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+      insert_buffer -buffer_cell $strong -load_pins $loads \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr count
     }
-    incr count
   }
-  puts "strengthened the drivers of $count nets over the slew or capacitance limit"
+  puts "strengthened the drivers of $count nets over the slew or capacitance limit, and put $stations repeater stations in the channels"
+  expr {$count + $stations}
 }
 
 # Whether a hardened block is clocked outside the aim of the balance, on
@@ -159,8 +208,10 @@ if {$setup < -$eco_reach || $hold < -$eco_reach} {
   # repair_design at global route buffered thousands of nets over the
   # engines and lost 400 ps, so only the drivers of the failing nets are
   # made stronger.
-  if {$electrical} {
-    strengthen_drivers
+  # A second round, on the timing of the stronger drivers, puts stations
+  # on the nets that still fail.
+  for {set round 0} {$electrical && $round < 3} {incr round} {
+    if {![strengthen_drivers]} break
   }
 
   # Repeaters stay, as in the earlier stages: removing them left wires of
