@@ -194,6 +194,7 @@ Not checked
   Faults during one background alone, a reset during a run and a start
   while busy were run on the RTL only (``+test=bist``).
 - The SRAMs are the project's behavioural model, not a view of the macro.
-- The runs read the layouts of runs 07 and 10. The rebuild in progress
-  must pass ``make gate-bist scan-shift bist-map`` again before its map is
-  handed over.
+- The runs above read the layouts of runs 07 and 10. ``make gate-bist
+  scan-shift bist-map`` ran again on the final netlists of run 15 with the
+  same results: all 17 cases pass with 5,137 busy cycles, all 72 chains
+  shift, and doc/bist_map.csv is unchanged.
