@@ -99,7 +99,12 @@ proc strengthen_drivers {} {
           set best $centre
         }
       }
-      if {$best eq ""} continue
+      if {$best eq ""} {
+        # No channel lies between the ends, yet the router led the wire
+        # round the engines: stations go along that wire.
+        incr stations [route_stations $net $strong $loads]
+        continue
+      }
       set station_x [expr {min(($x + $far_x) / 2, $column_width - [ord::microns_to_dbu 1.0])}]
 
       # Loads that are lane repeaters are dont-touch, which insert_buffer
@@ -126,6 +131,191 @@ proc strengthen_drivers {} {
   }
   puts "strengthened the drivers of $count nets over the slew or capacitance limit, and put $stations repeater stations in the channels"
   expr {$count + $stations}
+}
+
+# The routed wire of a net as a graph of its points, keyed "x y" in dbu
+# (vias join points of equal place), and the path through it from one
+# point to another, as a list of points.
+proc wire_path {dbnet from to} {
+  set wire [$dbnet getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set edges [dict create]
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set previous ""
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      dict lappend edges $point
+      if {$previous ne "" && $previous ne $point} {
+        dict lappend edges $previous $point
+        dict lappend edges $point $previous
+      }
+      set previous $point
+    }
+  }
+  if {![dict size $edges]} {
+    return {}
+  }
+  # The wire's points nearest the two pins.
+  foreach end {from to} {
+    set best ""
+    dict for {point -} $edges {
+      set d [expr {abs([lindex $point 0] - [lindex [set $end] 0]) + abs([lindex $point 1] - [lindex [set $end] 1])}]
+      if {$best eq "" || $d < $nearest} {
+        set best $point
+        set nearest $d
+      }
+    }
+    set $end $best
+  }
+  # Shortest path on the few dozen points of one net.
+  set distance [dict create $from 0]
+  set back [dict create]
+  set open [list $from]
+  while {[llength $open]} {
+    set index 0
+    for {set i 1} {$i < [llength $open]} {incr i} {
+      if {[dict get $distance [lindex $open $i]] < [dict get $distance [lindex $open $index]]} {
+        set index $i
+      }
+    }
+    set point [lindex $open $index]
+    set open [lreplace $open $index $index]
+    if {$point eq $to} break
+    foreach next [lsort -unique [dict get $edges $point]] {
+      set d [expr {[dict get $distance $point] + abs([lindex $next 0] - [lindex $point 0]) + abs([lindex $next 1] - [lindex $point 1])}]
+      if {![dict exists $distance $next] || $d < [dict get $distance $next]} {
+        dict set distance $next $d
+        dict set back $next $point
+        lappend open $next
+      }
+    }
+  }
+  if {![dict exists $distance $to]} {
+    return {}
+  }
+  set path [list $to]
+  while {[lindex $path 0] ne $from} {
+    set path [linsert $path 0 [dict get $back [lindex $path 0]]]
+  }
+  return $path
+}
+
+# A driver that is the strongest buffer already, on a wire that the router
+# led round the engines, gets repeater stations of that buffer along its
+# routed wire, at most max_wire_length apart and each outside the engines,
+# at the points nearest even shares of the wire's length. The stations
+# follow the wire, so that each new net has its own short way. Returns the
+# number of stations put in.
+proc route_stations {net strong loads} {
+  if {$::max_wire_length <= 0 || [llength $loads] != 1} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set dbnet [$block findNet [get_full_name $net]]
+  set driver ""
+  set load ""
+  foreach iterm [$dbnet getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [centre_of [$iterm getBBox]]
+    } else {
+      set load [centre_of [$iterm getBBox]]
+    }
+  }
+  if {$driver eq "" || $load eq ""} {
+    return 0
+  }
+  set path [wire_path $dbnet $driver $load]
+  if {[llength $path] < 2} {
+    return 0
+  }
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  # Points along the wire a micron apart, with their distance from the
+  # driver, where a cell may stand.
+  set step [ord::microns_to_dbu 1.0]
+  set free {}
+  set length 0
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    lassign [lindex $path $i-1] x1 y1
+    lassign [lindex $path $i] x2 y2
+    set span [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    for {set t 0} {$t < $span} {incr t $step} {
+      set x [expr {$x1 + ($x2 - $x1) * $t / $span}]
+      set y [expr {$y1 + ($y2 - $y1) * $t / $span}]
+      set inside 0
+      foreach box $blocks {
+        lassign $box bx1 by1 bx2 by2
+        if {$x > $bx1 && $x < $bx2 && $y > $by1 && $y < $by2} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        lappend free [list [expr {$length + $t}] $x $y]
+      }
+    }
+    incr length $span
+  }
+  set count [expr {int(ceil(double($length) / [ord::microns_to_dbu $::max_wire_length])) - 1}]
+  if {$count < 1} {
+    return 0
+  }
+  set gap [ord::microns_to_dbu 10.0]
+  set chosen {}
+  set last 0
+  for {set k 1} {$k <= $count} {incr k} {
+    set aim [expr {double($length) * $k / ($count + 1)}]
+    set best ""
+    foreach point $free {
+      lassign $point d
+      if {$d < $last + $gap || $d > $length - $gap} continue
+      if {$best eq "" || abs($d - $aim) < abs([lindex $best 0] - $aim)} {
+        set best $point
+      }
+    }
+    if {$best eq ""} continue
+    lappend chosen $best
+    set last [lindex $best 0]
+  }
+  # From the load back to the driver, each station drives the one after it.
+  set targets $loads
+  set held {}
+  foreach pin $loads {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  foreach point [lreverse $chosen] {
+    lassign $point d x y
+    insert_buffer -buffer_cell $strong -load_pins $targets \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set new_net [get_nets -of_objects [lindex $targets 0]]
+    set station [[get_pins -of_objects $new_net -filter "direction == output"] instance]
+    set targets [get_pins [get_full_name $station]/A]
+    puts [format "station %s at (%.1f, %.1f) um, %.0f of %.0f um along the wire of %s" \
+      [get_full_name $station] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+      [ord::dbu_to_microns $d] [ord::dbu_to_microns $length] [get_full_name $net]]
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  llength $chosen
 }
 
 # Whether a hardened block is clocked outside the aim of the balance, on
