@@ -101,7 +101,6 @@ ci-targets:
 # SIGN-OFF
 # Both levels are judged even when the engine fails, so that one run lists
 # every open item. The top reads the engine's own report.
-SIGNOFF_LAYOUT ?= build/qrd_engine/6_final.gds build/qrd/6_final.gds
 
 # The project's own checks run after the command, each to its end, so that
 # one run lists every miss.
@@ -111,15 +110,33 @@ PROJECT_CHECKS ?= scan-shift reset-x flat-timing targets
 # levels check reads the engine report of that same run.
 SIGNOFF_OUT ?= build/signoff/make
 
-signoff: synth $(SIGNOFF_LAYOUT) qrd_engine-abstract
+# The engine's run needs only the routed engine, so it goes on while the
+# top is laid out: the inner make runs two jobs, the layout on its THREADS
+# and the sign-off command on SIGNOFF_JOBS. A level that is not signed off
+# leaves a mark, so that the other level is still judged and make signoff
+# still fails.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_RUN  := signoff run -j $(SIGNOFF_JOBS)
+
+signoff:
+	rm -f $(SIGNOFF_OUT)/*.failed
 	status=0; \
-	$(SIGNOFF) signoff/qrd_engine.toml --out $(SIGNOFF_OUT)/qrd_engine || status=1; \
-	$(SIGNOFF) signoff/qrd.toml --out $(SIGNOFF_OUT)/qrd \
-	  -D engine_report=$(SIGNOFF_OUT)/qrd_engine/report.json || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-top || status=1; \
+	ls $(SIGNOFF_OUT)/*.failed 2>/dev/null && status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+signoff-engine: build/qrd_engine/6_final.gds qrd_engine-abstract
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF_RUN) signoff/qrd_engine.toml --out $(SIGNOFF_OUT)/qrd_engine \
+	  || touch $(SIGNOFF_OUT)/qrd_engine.failed
+
+signoff-top: signoff-engine build/qrd/6_final.gds
+	$(SIGNOFF_RUN) signoff/qrd.toml --out $(SIGNOFF_OUT)/qrd \
+	  -D engine_report=$(SIGNOFF_OUT)/qrd_engine/report.json \
+	  || touch $(SIGNOFF_OUT)/qrd.failed
 
 lock:
 	signoff lock
@@ -128,4 +145,4 @@ validate:
 	signoff validate signoff/qrd_engine.toml
 	signoff validate signoff/qrd.toml
 
-.PHONY: synth equiv ci signoff lock validate $(filter ci-%,$(CI_STEPS))
+.PHONY: synth equiv ci signoff signoff-engine signoff-top lock validate $(filter ci-%,$(CI_STEPS))
