@@ -33,10 +33,22 @@ proc worst_slacks {modes} {
   list $setup $hold
 }
 
-# Pins over the slew or capacitance limit, at any corner.
-proc electrical_violations {} {
+# Pins over the slew or capacitance limit, at any corner. Sign-off reads
+# these limits with no pin held, so the case values are taken off first: a
+# net from a BIST busy copy, held at 0 in func, read 0 ps here and 360 ps
+# there.
+proc electrical_report {} {
+  if {[llength $::case_pins]} {
+    unset_case_analysis $::case_pins
+    set ::case_pins {}
+  }
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
-  regexp -all -line {VIOLATED} $text
+  read_constraints
+  return $text
+}
+
+proc electrical_violations {} {
+  regexp -all -line {VIOLATED} [electrical_report]
 }
 
 # The driver of every net with a pin over the slew or capacitance limit
@@ -45,7 +57,7 @@ proc electrical_violations {} {
 # than an engine, so it gets a repeater station of the same buffer in the
 # column channel nearest the middle of its span.
 proc strengthen_drivers {} {
-  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set text [electrical_report]
   set drivers {}
   foreach {- name} [regexp -all -inline -line {^(\S+/\S+)\s+.*VIOLATED} $text] {
     set pin [get_pins -quiet $name]
