@@ -2,19 +2,19 @@ name,figure,value
 qrd,bench_bist_cycles,5138
 qrd,bench_mvectors_per_s,175.07
 qrd,bench_natural_cycles_per_vector,45
-qrd,cell_area_um2,7394.16
+qrd,cell_area_um2,7754.48
 qrd,core_area_um2,327093
 qrd,die_area_um2,382312
 qrd,excepted_endpoints,672
 qrd,exceptions,19
-qrd,hold_slack_ns,0.002491
+qrd,hold_slack_ns,0.006062
 qrd,max_delays_ns,16
 qrd,period_ns,1
-qrd,power_mw,146.176
-qrd,setup_slack_ns,0.032093
+qrd,power_mw,146.309
+qrd,setup_slack_ns,0.010645
 qrd,synth_cells,22326
 qrd,timed_endpoints,51518
-qrd,wire_length_um,1.20794e+06
+qrd,wire_length_um,1.21945e+06
 qrd_engine,bench_bist_cycles,5138
 qrd_engine,bench_mvectors_per_s,175.07
 qrd_engine,bench_natural_cycles_per_vector,45
