@@ -35,6 +35,12 @@ SDC_HELPER_DIR := /opt/signoff
 ENGINE_PLACED_NETLIST := build/qrd_engine/4_place.v
 ENGINE_PLACED_DEF     := build/qrd_engine/4_place.def
 
+# SIGN-OFF OUTPUT
+# Each run of make signoff writes to a folder of its own, and the top's
+# levels check reads the engine report of that same run. It is set ahead
+# of the includes, since some of their prerequisites name it.
+SIGNOFF_OUT ?= build/signoff/make
+
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/checks/checks.mk
@@ -105,10 +111,6 @@ ci-targets:
 # The project's own checks run after the command, each to its end, so that
 # one run lists every miss.
 PROJECT_CHECKS ?= scan-shift reset-x flat-timing targets
-
-# Each run of make signoff writes to a folder of its own, and the top's
-# levels check reads the engine report of that same run.
-SIGNOFF_OUT ?= build/signoff/make
 
 # The engine's run needs only the routed engine, so it goes on while the
 # top is laid out: the inner make runs two jobs, the layout on its THREADS

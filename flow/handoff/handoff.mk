@@ -38,8 +38,7 @@ handoff-folders:
 # BOTH LEVELS
 # Layout, netlist, the sign-off extraction of each corner, and the
 # constraints of each mode as the router reads them.
-# SIGNOFF_OUT is set after the includes, so the folders are named here and
-# expanded only when a recipe runs.
+# The folders are named here and expanded only when a recipe runs.
 handoff_layout_qrd_engine   = $(HANDOFF_ENGINE)
 handoff_layout_qrd          = $(HANDOFF_TOP)
 handoff_signoff_qrd_engine  = $(HANDOFF_ENGINE_SIGNOFF)
