@@ -11,14 +11,14 @@ link on the notch's two inner edges. The ports are listed in *Interface*,
 section Top-level ports (doc/interface.rst), and are not repeated here.
 
 The outline and pins below were read from the final layout of the top
-(build/qrd/6_final.def of run 15), routed on 2026-12-23 with the flow of
-0830759 and later, the M8 and M9 mesh and the checkerboard bumps. The
-top's figures come from its full sign-off run on that layout
-(build/signoff/qrd_final) and the engine's from its own full run
-(build/signoff/qrd_engine). Budgets come from flow/constraints/qrd.sdc
-and qrd_engine.sdc, and the grid from flow/qrd/pdn.tcl and
-flow/qrd/config.tcl. Figures that rest on the SRAM's typical-only view
-are marked (est.).
+(build/qrd/6_final.def of the clean sign-off run, run 16), routed on
+2026-12-23 with the flow of 3dc450c, the M8 and M9 mesh and the
+checkerboard bumps. The top's figures come from its full sign-off run on
+that layout (build/signoff/make/qrd) and the engine's from its own full
+run (build/signoff/make/qrd_engine). Budgets come from
+flow/constraints/qrd.sdc and qrd_engine.sdc, and the grid from
+flow/qrd/pdn.tcl and flow/qrd/config.tcl. Figures that rest on the SRAM's
+typical-only view are marked (est.).
 
 Outline and notch
 -----------------
@@ -157,16 +157,16 @@ Clocks and resets
 
 The constraints take 30 ps of setup and 8 ps of hold uncertainty on both
 clocks and 5% OCV. The top's tree starts with a chain of six BUFx4 delay
-buffers ahead of every sink but the engines, and every engine except e6
-has one or two BUFx4 at its clock pin, so the engines' own trees line up
-with the top's registers. Latency below is midway between early and late
-arrival. The top's clk figures come from the flow's clock report on the
-final layout (build/qrd/reports/clock_6_final.rpt), and its mean latency
-agrees with the clock arrival of the top's sign-off run within 0.1 ps.
-The engine has no clock report, so its latency is taken from the clock
-arrival of each corner in its sign-off report
-(build/signoff/qrd_engine/report.json), and its spread from the single
-figure that the report gives over all its corners. The clock report
+buffers ahead of every sink but the engines, and every engine except e5
+has one to three BUFx4 at its clock pin, so that the engines' own trees
+line up with the top's registers. Latency below is midway between early
+and late arrival. The top's clk figures come from the flow's clock report
+on the final layout (build/qrd/reports/clock_6_final.rpt), and its mean
+latency agrees with the clock arrival of the top's sign-off run within
+0.1 ps. The engine has no clock report, so its latency is taken from the
+clock arrival of each corner in its sign-off report
+(build/signoff/make/qrd_engine/report.json), and its spread from the
+single figure that the report gives over all its corners. The clock report
 covers clk only, so the reg_clk figure comes from the top's sign-off
 timing.
 
@@ -177,17 +177,17 @@ timing.
      - SS
      - FF
    * - clk, top registers, mean latency from the pin
-     - 516.9 ps
-     - 305.7 ps
+     - 526.5 ps
+     - 310.9 ps
    * - clk, top registers, spread
-     - 40.2 ps (497.8 to 538.0 ps)
-     - 39.2 ps (288.9 to 328.1 ps)
+     - 30.5 ps (511.6 to 542.1 ps)
+     - 32.6 ps (295.0 to 327.6 ps)
    * - clk, port registers from the mean
-     - -12.2 to +20.7 ps
-     - -16.0 to +18.4 ps
+     - -14.9 to +13.6 ps
+     - -12.3 to +16.1 ps
    * - clk, engine registers from the top's mean
-     - -20.1 ps (e6) to +6.6 ps (e5)
-     - -3.8 ps (e0) to +21.7 ps (e7)
+     - -49.0 ps (e5) to +18.5 ps (e7)
+     - -12.6 ps (e5) to +38.4 ps (e7)
    * - clk, engine alone, mean latency from its pin
      - 201.0 ps
      - 114.5 ps
@@ -195,8 +195,8 @@ timing.
      - at most 13.0 ps
      - at most 13.0 ps
    * - reg_clk, mean latency from the pin
-     - 55.7 ps
-     - 32.6 ps
+     - 57.5 ps
+     - 33.5 ps
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clk pin. The chip's tree must therefore deliver
@@ -337,8 +337,9 @@ By the controller RTL (rtl/top/bist_controller.sv) busy is high for 5,137
 clk cycles: one clear cycle, 2 x 10 x 256 = 5,120 March operations and a
 drain of 16 cycles. est_ready and rx_ready stay low one cycle longer,
 5,138 cycles or 5.14 us, against the limit of 20,000 cycles. The
-gate-level BIST of run 14 measured the same counts. The hand-off's BIST
-map (doc/bist_map.csv) ties each flag bit to its SRAM and collar instance.
+gate-level BIST run on the final netlists of run 16 measured the same
+counts. The hand-off's BIST map (doc/bist_map.csv) ties each flag bit to
+its SRAM and collar instance.
 
 Power grid
 ----------
@@ -391,16 +392,16 @@ net.
      - Measured
    * - static IR drop of the top, VDD
      - 1.5%
-     - 0.69%, 4.81 mV (est.)
+     - 0.71%, 4.99 mV (est.)
    * - static IR drop of the top, VSS
      - 1.5%
-     - 0.94%, 6.61 mV (est.)
+     - 0.95%, 6.65 mV (est.)
    * - static IR drop of the engine alone, worse rail (VDD)
      - 0.5%
      - 0.28%, 1.95 mV (est.)
    * - power of the block, sustained workload, func, TT
      -
-     - 146.2 mW (est.)
+     - 146.3 mW (est.)
    * - power of one engine, sustained workload, func, TT
      -
      - 16.96 mW (est.)
@@ -410,7 +411,7 @@ the specification. On the worse rail the two levels together drop 1.22%.
 The top's drop and power come from its sign-off run, and the engine's
 from its own. Each SRAM is taken at 3 mW, and its share of the power
 rests on the typical-only view. In the block's power every engine counts
-with the 16.96 mW of its own run, 135.7 mW of the 146.2 mW in all. The
+with the 16.96 mW of its own run, 135.7 mW of the 146.3 mW in all. The
 drop is measured from the feed points under the bump pads, so the bumps
 and the package are not in it. The worst spots of the top are clock
 buffers in the column's channels, between e1 and e2 on VDD and between e3
@@ -445,55 +446,59 @@ bound, and the tables say "at least".
      - clk
      - 500 ps
      - 4.0 ns
-     - at least 46.6 ps
-     - 10.2 ps
+     - 31.4 ps
+     - 9.3 ps
    * - rx_valid, rx_data, rx_tone, rx_symbol, rx_slot in, rx_ready out
      - clk
      - 450 ps
      - 4.0 ns
-     - 46.6 ps
-     - 9.4 ps
+     - 10.6 ps
+     - 27.2 ps
    * - det_ready in, det_valid and det_data out
      - clk
      - 400 ps
      - 4.0 ns
-     - at least 153.0 ps
-     - 34.6 ps
+     - 163.0 ps
+     - 30.6 ps
    * - scan_en, scan_mode, scan_in and scan_out except bit 7
      - clk
      - 400 ps, hold only
      - 4.0 ns
-     - 4,144.4 ps (shift)
-     - 7.0 ps
+     - 3,660.9 ps (shift)
+     - 17.7 ps
    * - reg_req, reg_write, reg_addr, reg_wdata, scan_in[7] in, reg_ack,
        reg_rdata, scan_out[7] out
      - reg_clk
      - 2.0 ns
      - 2.0 ns
-     - 2,680.9 ps
-     - 11.3 ps
+     - 2,680.7 ps
+     - 13.4 ps
    * - rst_n
      - clk
      - 400 ps, 1.0 ns to the synchronizer
      - not used
-     - 533.1 ps
+     - 524.5 ps
      - no check
    * - reg_rst_n
      - reg_clk
      - 2.0 ns, 5.0 ns to the synchronizer
      - not used
-     - 2,939.3 ps
+     - 2,937.1 ps
      - no check
 
-The setup figures of est and rx are set in bist, by the path from rx_valid
-to the BIST controller's fail flags (u_bist.fail[11]). In func the two
-groups have at least 99.0 ps and 89.8 ps.
+The setup figures of est and rx are the same in func and bist. They are
+set by the path from est_last to the enable of the intake's second clock
+gate (u_anchor.u_intake.u_second_gate) and by the path from rx_valid to
+the router's slot register (u_router.vec_slot[2]), which is also the
+top's worst setup path in sign-off.
 
 The engine leaves 60% of the period on both sides of each data port to
 the top, 600 ps at 1.0 GHz and 6.0 ns in shift. The top must meet that
 budget at all eight placements, which flat timing checks. On the final
-layout flat timing met every mode, with a worst setup slack of 30.4 ps at
-SS (e4) and a worst hold slack of 2.5 ps at FF (the top's own registers).
+layout flat timing met every mode, with a worst setup slack of 15.3 ps at
+SS (the top's own registers, u_router.vec_slot[2]) and a worst hold slack
+of 6.1 ps at FF (the top's own registers). The engines' worst setup slack
+is 43.3 ps at SS (e4).
 The engine registers its data ports inside. res_ready is the exception,
 since it drives the result register's enable directly, and it takes the
 same budget.
@@ -557,7 +562,8 @@ What was not checked
 - Spacing between the detector pins and the detector's own pins and wires
   across the notch edge has not been checked, and neither has DRC across
   the boundary.
-- Misses that are still open stand with their figures in signoff/pending.
-  The top's sign-off run ended open on its electrical check alone, with
-  two pins over the 320 ps slew limit at SS (rebuffer31703/A at 375 ps
-  and max_length39832/A at 337 ps).
+- Misses that are still open stand with their figures in signoff/pending,
+  which lists none after this run. The top's sign-off run passed its
+  electrical check, but its slowest pin (max_length36272/A) reads 317.5 ps
+  at SS against the 320 ps slew limit, a margin under 1%, so a small
+  change of the layout could move it over.

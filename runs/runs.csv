@@ -13,3 +13,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 11-signoff-qrd,2026-12-22,sign-off,-0.0117,-0.0228,0.0026,,615,,52023
 15-signoff-qrd_engine,2026-12-22,sign-off,0.0395,0.000,0.0082,0,0,4582.3,29318
 15-top-closure,2026-12-23,sign-off,0.0321,0.000,0.0025,,,7393.6,50561
+16-clean-signoff-qrd_engine,2026-12-23,sign-off,0.0395,0.000,0.0082,0,0,4582.3,29318
+16-clean-signoff-qrd,2026-12-23,sign-off,0.0106,0.000,0.0061,,0,7754.5,

@@ -1,0 +1,215 @@
+Clean sign-off run
+==================
+
+Run 15 signed the top off on a build that had been rebuilt stage by stage,
+with two slew pins open. Here both levels are rebuilt from an empty build/
+by one ``make signoff``, which lays out the engine and the top, runs the
+sign-off command on each level and then the project's own checks. Three
+runs of it are recorded below. The second, at 3dc450c, ends with SIGNOFF
+PASS at both levels and every project check passing.
+
+Slew, third and fourth attempt
+------------------------------
+
+Run 15 left two pins over the 320 ps limit at SS, on nets whose drivers
+were already BUFx12f and whose routed wires the router had led 351 um and
+237 um round the engines, with no channel between their ends for a station.
+The ECO now places repeater stations along the routed wire itself
+(``route_stations`` in flow/scripts/eco.tcl). It finds the wire's path
+from driver to load over its routed points, and puts
+ceil(L / max_wire_length) - 1 BUFx12f at free points of that path outside
+every engine, nearest even shares of its length. On the stage-by-stage top
+of run 15 this put five stations on the two nets, and the flow's extraction
+read no pin over the limit.
+
+The first clean run (at d63953f, with the slew row taken off
+signoff/pending) then failed electrical on a net that no earlier run had
+shown: three pins over the limit at SS, the worst at 365 ps.
+
+The net is a copy of the BIST busy level into e0's bist_en, driven by an
+INVx1 over 109 um. In func mode the constraints hold the BIST enable at 0
+by case analysis, so the ECO read the net as constant and its slew as 0 ps.
+Sign-off reads slew and capacitance with no case value. The ECO's
+electrical report now unsets the case analysis before it reads slew and
+capacitance, and sets it again afterwards (``electrical_report``,
+3dc450c). On that run's routed top the ECO then saw 11 pins where it had
+seen 8, strengthened 8 drivers and put one station, and read no pin over
+the limit afterwards.
+
+The first clean run was cut off by a restart of the machine before drc,
+routing, the constraint checks, levels and record had run, and its build
+was lost. Every check that had finished passed except electrical.
+
+A layout that the old build did not show
+----------------------------------------
+
+The clean rebuild is not the layout of run 15. The engine's final DEF came
+out identical to run 15's, but the top's differed from global placement
+on, because run 15's top had been rebuilt from intermediate stages that
+earlier commits of the flow had made. The rebuilt top repeats: the two
+clean runs gave the same global placement and the same figures before the
+ECO, and the second run's ECO log matches the ECO of 3dc450c run on the
+first run's routed top. Before the ECO the log also reports the engines
+off the clock aim, which the ECO does not repair.
+
+.. list-table:: The top before and after the ECO, flow's extraction
+   :header-rows: 1
+
+   * - Figure
+     - Run 15, before the ECO
+     - Clean rebuild, before the ECO
+     - Clean rebuild, after the ECO
+   * - setup slack, SS
+     - +24.3 ps
+     - +11.6 ps
+     - +11.7 ps
+   * - hold slack, FF
+     - +2.5 ps
+     - -7.0 ps
+     - +6.1 ps
+   * - pins over slew or capacitance, no case values
+     - not read
+     - 11
+     - 0
+
+Sign-off
+--------
+
+The second run (``make signoff SIGNOFF_RUN="signoff run -j 10 --record"``
+at 3dc450c, with build/ empty) rebuilt both levels, renewed the figures in
+runs/signoff.csv and ended in SIGNOFF PASS at both levels in 90 minutes,
+with every project check passing. Against run 15's record the top's cell
+area had grown by 4.9% and its setup slack had fallen by 21.5 ps, both
+beyond the record check's 2%, so the figures were committed (3cd6bde)
+before the last run.
+
+A third run, from a clean clone of 3cd6bde so that the record check
+reads the new figures, was cut off by an environment restart: the
+engine had ended in SIGNOFF PASS (29 passed, record among them) and the
+top had passed every check up to corners. It is to be run again.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - Run 15
+     - This run
+   * - top verdict
+     - SIGNOFF OPEN, electrical open
+     - SIGNOFF PASS, 29 passed
+   * - engine verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 passed
+   * - top setup, func and bist at SS
+     - +32.1 ps
+     - +10.6 ps (rx_valid to u_router.vec_slot[2])
+   * - top hold, every mode at FF
+     - +2.5 ps
+     - +6.1 ps
+   * - top pins over the slew limit at SS
+     - 2 (375 ps, 337 ps)
+     - 0, worst 317.5 ps
+   * - top IR drop, VDD and VSS
+     - 0.69%, 0.94%
+     - 0.71%, 0.95%
+   * - top cell area, wire length
+     - 7,394 um2, 1.208 m
+     - 7,754 um2, 1.219 m
+   * - top power, sustained workload at TT
+     - 146.2 mW
+     - 146.3 mW
+   * - flat timing, setup at SS and hold at FF
+     - +30.4 ps, +2.5 ps
+     - +15.3 ps, +6.1 ps
+   * - engine setup at SS, hold at FF
+     - +39.5 ps, +8.2 ps
+     - +39.5 ps, +8.2 ps
+
+From the top's report of the last run:
+
+::
+
+  PASS  slack        54 of 54 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 766 of the die's 3828 windows; --seed draws others
+  PASS  levels       1 of 1 items passed
+  SIGNOFF PASS qrd: 29 passed; ...
+
+  setup/func/SS   0.010645 ns (at least 0), rx_valid to u_router.vec_slot[2]$_DFFE_PP_/D
+  hold/func/FF    0.006062 ns (at least 0), u_anchor.u_intake.second_beat[174]$_DFF_P_/QN
+                  to u_anchor.u_intake.first_beat[168]$_DFF_P_/SI
+  slew/func/SS    0 pins over; worst max_length36272/A 0.3175 ns (at most 0.32)
+  drop/VDD        0.71257 % (at most 1.5), 4.99 mV at clkbuf_6_3_0_clock_delay_net_3
+  drop/VSS        0.94986 % (at most 1.5), 6.65 mV at clkbuf_6_2_0_clock_delay_net_3
+
+Clock tree
+----------
+
+The clean rebuild's tree is less even than run 15's. The flow's clock
+report of the final layout (``make qrd-clock-report``, router's
+extraction) puts e5 49 ps ahead of the top's mean at SS, where the balance
+at the tree and on the global route aims at 5 ps early, and e7 18.5 ps
+behind it. Setup, hold, the clocks check and flat timing all pass with
+this spread, so it was left as it is. Why the balance left e5 early was
+not traced.
+
+.. list-table:: Clock latency of the final layout, from the top's mean
+   :header-rows: 1
+
+   * - Placement
+     - SS
+     - FF
+   * - top registers (mean, spread)
+     - 526.5 ps, 30.5 ps
+     - 310.9 ps, 32.6 ps
+   * - port registers
+     - -14.9 to +13.6 ps
+     - -12.3 to +16.1 ps
+   * - e0 to e4
+     - +0.8 to +4.3 ps
+     - +8.0 to +17.5 ps
+   * - e5
+     - -49.0 ps
+     - -12.6 ps
+   * - e6, e7
+     - +10.5 ps, +18.5 ps
+     - +34.8 ps, +38.4 ps
+   * - registers and engines' registers, spread
+     - 67.5 ps
+     - 54.2 ps
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, final netlists
+     - pass, 8 engine chains and 72 top chains
+   * - four-state reset check
+     - pass
+   * - flat timing, eight placements
+     - pass, setup +15.3 ps at SS (u_router.vec_slot[2]), hold +6.1 ps at FF;
+       engines +43.3 ps and more
+   * - targets
+     - 11 met, 0 missed: SLVT share 2.9% engine, 18.0% top, 5.8% overall;
+       channels at most 11.88 um; chains at most 740 and 844; latency 2 to
+       4 cycles; SRAM path +192.4 ps (estimate); IR 0.99% VDD and 1.22%
+       VSS in all
+
+Not checked
+-----------
+
+- The slowest slew pin of the top reads 317.5 ps against 320 ps, so the
+  margin is under 1%. The ECO's own extraction is the router's database
+  read by OpenROAD, as in run 15, and it agreed with sign-off on this
+  layout, but a small change of the layout could move that pin over.
+- The engines' clocks stay off the aim after the ECO (e5 49 ps early at
+  SS); the offsets are reported, not repaired, and the clocks check passes.
+- The DRC deck ran on a sample of windows at each level, as in run 15.
+- The first clean run's report was lost with its build; its figures above
+  come from its console output and ECO log, read before the restart.
