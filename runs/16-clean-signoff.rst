@@ -4,9 +4,10 @@ Clean sign-off run
 Run 15 signed the top off on a build that had been rebuilt stage by stage,
 with two slew pins open. Here both levels are rebuilt from an empty build/
 by one ``make signoff``, which lays out the engine and the top, runs the
-sign-off command on each level and then the project's own checks. Three
-runs of it are recorded below. The second, at 3dc450c, ends with SIGNOFF
-PASS at both levels and every project check passing.
+sign-off command on each level and then the project's own checks. Four
+runs of it are recorded below. The second, at 3dc450c, and the fourth,
+from a fresh clone of dd2f6e0, end with SIGNOFF PASS at both levels and
+every project check passing.
 
 Slew, third and fourth attempt
 ------------------------------
@@ -86,17 +87,34 @@ before the last run.
 A third run, from a clean clone of 3cd6bde so that the record check
 reads the new figures, was cut off by an environment restart: the
 engine had ended in SIGNOFF PASS (29 passed, record among them) and the
-top had passed every check up to corners. It is to be run again.
+top had passed every check up to corners.
+
+The fourth run is the release run: ``make signoff`` in a fresh clone of
+dd2f6e0 with an empty build/, started at 06:59 and ended at 08:20 UTC on
+2026-12-23 (80.6 minutes, exit 0). The engine ended in SIGNOFF PASS with
+29 passed, the top in SIGNOFF PASS with 30 passed (record among them, all
+18 figures within the record's margins), and scan shift, the four-state
+reset check, flat timing in all six sessions and the 11 targets passed.
+Every figure of the top's report equals the second run's to the last digit shown
+(setup 0.010645 ns, hold 0.006062 ns, cell area 7754.5 um2, wire length
+1.2194e+06 um, power 146.31 mW). In the same clone, ``make
+qrd-clock-report qrd-route-picture ir-picture handoff handoff-broken
+gate-bist bist-map bist-map-broken`` then ran one target at a time and
+passed: the views check found 34 of 34, the broken copies failed as they
+must, and all 17 gate-level BIST cases passed. The route and IR pictures,
+the chain map, the budgets file and the BIST map that it wrote are byte
+for byte the files committed from the second run. The second run's build was lost, so its
+databases could not be compared with the clone's themselves.
 
 .. list-table:: Before and after
    :header-rows: 1
 
    * - Figure
      - Run 15
-     - This run
+     - Release run (fourth)
    * - top verdict
      - SIGNOFF OPEN, electrical open
-     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
    * - engine verdict
      - SIGNOFF PASS
      - SIGNOFF PASS, 29 passed
@@ -125,7 +143,7 @@ top had passed every check up to corners. It is to be run again.
      - +39.5 ps, +8.2 ps
      - +39.5 ps, +8.2 ps
 
-From the top's report of the last run:
+From the top's report of the release run (the fourth):
 
 ::
 
@@ -135,7 +153,8 @@ From the top's report of the last run:
   PASS  drc          3 of 3 items passed
         note: the deck ran on 766 of the die's 3828 windows; --seed draws others
   PASS  levels       1 of 1 items passed
-  SIGNOFF PASS qrd: 29 passed; ...
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS qrd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
   setup/func/SS   0.010645 ns (at least 0), rx_valid to u_router.vec_slot[2]$_DFFE_PP_/D
   hold/func/FF    0.006062 ns (at least 0), u_anchor.u_intake.second_beat[174]$_DFF_P_/QN
@@ -152,8 +171,37 @@ report of the final layout (``make qrd-clock-report``, router's
 extraction) puts e5 49 ps ahead of the top's mean at SS, where the balance
 at the tree and on the global route aims at 5 ps early, and e7 18.5 ps
 behind it. Setup, hold, the clocks check and flat timing all pass with
-this spread, so it was left as it is. Why the balance left e5 early was
-not traced.
+this spread.
+
+The cause was traced afterwards on the global-route and final databases of
+the last run's clone, with OpenROAD scripts outside the project that print
+the latency at each buffer from the clock root to each engine's clock pin,
+on the global-route estimate and on the router's extraction. Every branch
+reads earlier on the extraction than on the estimate, the top's registers
+by 43.1 ps on average, the engines by 28.6 to 54.6 ps, and e5 by 77.1 ps.
+Of e5's 77.1 ps, 37.5 ps lie on one stage: clkbuf_5_0__f_clk drives
+clknet_5_0__f_clk 146 um along x from the corner to e5's leaf buffer.
+Global routing gave that run to M4 (165.8 um of guides on M4), and the
+detailed router laid it on M6 (about 178 um on M6 and 35 um on M7), whose
+resistance per micron is 42% lower. The balance at global route reads the
+guides' layers, so it put e5 11 ps early, and the route made that 49 ps.
+Scaling the estimate's wire capacitance (by 0.65 to 1.0 on the global-route
+database) moved every engine alike and left e5 near -12 ps, so a wrong
+capacitance does not explain e5's lead; the layer change of that one net
+accounts for most of it.
+
+One attempt at the cause was laid out from floorplan to the final ECO in a
+separate build (dd2f6e0 with one line changed): clock nets on M5 to M7
+only (``min_clock_layer M5`` in flow/qrd/config.tcl), so that global
+routing cannot give a clock run to M4.
+Its engines land 25.2 ps early to 2.0 ps late at SS (27 ps between them,
+against 67.5 ps), but its top registers spread 80.4 ps (port registers up
+to 49.3 ps late of the mean, against 30.5 ps), and by the ECO's own
+reading hold ends at +2.4 ps against +6.1 ps and one pin stays over the
+slew or capacitance limit, where the signed-off layout has none. Its setup
+was +26.5 ps. The sign-off command was not run on it. The
+attempt was not taken: the signed-off layout stays, and the engines' spread
+is listed as open.
 
 .. list-table:: Clock latency of the final layout, from the top's mean
    :header-rows: 1
@@ -209,7 +257,10 @@ Not checked
   read by OpenROAD, as in run 15, and it agreed with sign-off on this
   layout, but a small change of the layout could move that pin over.
 - The engines' clocks stay off the aim after the ECO (e5 49 ps early at
-  SS); the offsets are reported, not repaired, and the clocks check passes.
+  SS, because the router laid a long run of its branch on M6 where global
+  routing had put it on M4); the offsets are reported, not repaired, and
+  the clocks check passes. The one attempt at the cause (clock layers from
+  M5) balanced the engines but left a slew pin open and was not taken.
 - The DRC deck ran on a sample of windows at each level, as in run 15.
 - The first clean run's report was lost with its build; its figures above
   come from its console output and ECO log, read before the restart.
