@@ -106,6 +106,24 @@ the chain map, the budgets file and the BIST map that it wrote are byte
 for byte the files committed from the second run. The second run's build was lost, so its
 databases could not be compared with the clone's themselves.
 
+The sign-off command was then run with its release bars (``signoff run
+--release``, nothing may be open) on the release clone's layouts, each
+level with an output folder of its own under build/signoff/release. The
+engine ended in SIGNOFF PASS with 29 passed. The top's first such run read
+the engine's report at the path given by ``-D engine_report`` before the
+engine's run had written it, since the two ran side by side: power, ir and
+levels stopped with "there is no file", and record failed for the missing
+power figure (SIGNOFF FAIL). That was an ordering slip of the run, not of
+the layout. Run again after the engine's report existed, the top ended in
+SIGNOFF PASS with 30 passed, all figures as in the release run.
+
+The DRC deck runs on a drawn sample of windows. To widen it, the drc check
+alone (``--only drc``, no sign-off) was run on the same layouts with other
+draws: seeds 2, 3 and 4 at the engine (36 of 140 windows each) and seeds 2
+and 3 at the top (766 of 3,828 windows each). All five passed. How far the
+draws overlap was not counted, so the share of windows covered in all is
+not known.
+
 .. list-table:: Before and after
    :header-rows: 1
 
