@@ -525,6 +525,158 @@ Inside the engine the two SRAMs (16.7 x 84 um) stand flush with the south
 corners, the west one mirrored, so that both pin edges face the lanes
 between them. The collar muxes and the read register sit beside the pins.
 
+Clock structure
+---------------
+
+The top's clock is a planned trunk, not a tree built over the whole L.
+The engines carry their own trees (about 201 ps at SS and 115 ps at FF
+from the engine's clk pin to its registers), so each engine pin must be
+reached earlier than the top's registers by that insertion delay. The
+trunk follows the engines' clock pins, which sit at the middle of the
+pin edge of every engine (x = 67.0 um in the engine), so the column's
+pins lie on one vertical line and the arm's pins on one horizontal line
+just below the strip.
+
+.. code-block:: text
+
+   C3 (ch34) ---- e3, e4
+    |  M7
+   C2 (ch12) ---- e1, e2
+    |  M7
+   C1 (gap)  ---- e0
+    |
+   root (corner, north edge) -- A1 ---- A2 ---- A3   M6, strip
+    |                           e5      e6      e7
+   delay chain -- register tree (corner, strip, channels)
+
+- The clk pin is fixed on the corner's west edge, 3 um below the strip's
+  north edge, and feeds one root buffer (BUFx16f) on the corner's north
+  edge below e0's pin.
+- The column trunk runs up on M7 over the engines at x = 67 um, with a
+  station (BUFx12f) in the gap, in ch12 and in ch34, 212 um apart. These
+  are the channels where the engines' pins face each other, so every
+  station serves one or two engines.
+- The arm trunk runs east on M6 in the strip, 6 um above the arm's pins,
+  with a station above the pin of e5, e6 and e7, 148 um apart.
+- Each engine pin is driven by a branch buffer (BUFx8) within 5 um of it.
+  Delay buffers (BUFx4) ahead of the branch buffer bring the engine to
+  the aim.
+- The top's registers and clock gates hang on a tree that the tree
+  builder makes from the end of a chain of delay buffers at the root.
+  The chain holds the engines' insertion delay in the part of the tree
+  that all of the top's registers share, where it costs no skew between
+  them.
+
+The aim for an engine is the mean clock arrival at the top's registers,
+less 5 ps. An engine's register arrival is the arrival at its clk pin
+plus its view's insertion delay, and it must lie within 15 ps of the aim
+at SS and at FF. The top's register skew must be at most 40 ps at both
+corners. The stations, branch buffers and delay chain are placed by
+script from the positions of the engine pins, and the balance adds delay
+buffers at early engines and lengthens the root chain while any engine
+is late, first on the placement estimate, then on the global route, then
+on the routed and extracted layout. These figures are read on the final
+layout with the same extraction as sign-off's.
+
+The trunk and branch nets get a non-default rule of twice the width and
+twice the spacing, on M6 and M7 for the trunk and M4 to M7 for the
+branches and the register tree. Both routers keep these nets to the
+layers of the rule, and route them before the signal nets, so that the
+balance set on the global route is still there after detailed routing.
+A clock wire on another layer than the one the balance read changes its
+arrival by tens of picoseconds, since M4 has 1.7 times the resistance
+of M6.
+
+Repeater stations
+-----------------
+
+The long buses of the top run beside the clock trunk and get their
+repeaters at the same places. A station is a row of buffers (BUFx4), one
+per bit, spread across the channel or the strip so that each bit keeps a
+straight track. The stations are placed by script before timing repair,
+which then only sizes them and repairs what the plan leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+     - Path
+     - Length
+     - Stations
+   * - anchor bus (anc_start, anc_slot, anc_addr, anc_data)
+     - 141
+     - corner to e4 and to e7
+     - 440 um up, 445 um east
+     - gap, ch12, ch34; above e5, e6, e7
+   * - vector bus (vec_*)
+     - 176
+     - corner to e4 and to e7
+     - 440 um up, 445 um east
+     - gap, ch12, ch34; above e5, e6, e7
+   * - P34 to the final stage
+     - 417
+     - ch34 to the inner corner
+     - 440 um
+     - ch12, gap
+   * - P12 to the final stage
+     - 417
+     - ch12 to the inner corner
+     - 230 um
+     - gap
+   * - P67 to P5, P5 to the final stage
+     - 417 each
+     - along the strip
+     - 150 um, 200 um
+     - one above e5 on P5's output
+
+The spacing follows from the slew margin. A BUFx4 at SS driving 212 um of
+M7 (2.7 kohm, 31 fF) gives 153 ps of slew at the far end, against the
+repair's aim of 288 ps, and 114 ps of delay, cell and wire, a station
+(a static timing run on an ideal distributed wire). The three stations to
+e4 or e7 thus take about 350 ps, inside the 600 ps that the engine's
+budget leaves outside it. Repair's length limit is set to 230 um, above
+the station spacing, so that repair adds no repeaters of its own on a
+planned bus. A bus's per-engine valid and
+ready bits follow the same stations.
+
+The layout's record counts the top's inserted cells by class (stations,
+repair buffers, hold buffers, slew repair, clock, taps and spares) before
+and after the plan. The goal is at most 45,000 cells in the placed top,
+taps included and spares aside.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late fix can be made in metal
+alone. A cluster holds one NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1,
+INVx2, BUFx12f and SDFHx1, all RVT, with one TIELOx1 that ties every
+input of the cluster low, the flop's clock included. Outputs are left
+open. The clusters make up about 1% of each level's placed cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Where
+   * - qrd_engine
+     - 36
+     - 288
+     - a 6 x 6 grid over the standard-cell area, off the SRAMs
+   * - qrd
+     - 56
+     - 448
+     - 16 in the corner, 16 in the strip, 24 in the column channels
+
+The spares are placed after global placement, legalized and then fixed,
+and every spare but the flop is kept from repair (dont-touch). The flop is
+left free, because the tree builder stops on a dont-touch flop; its clock
+is tied, so it is no sink. A spare flop is in no scan chain. A generated
+list of every spare (level, instance, cell, location) goes into the
+hand-off, and cell counts give the spares apart.
+
 Timing rules
 ------------
 
@@ -535,6 +687,41 @@ bank select and the scan bypass and is registered in the access cycle,
 with nothing else on that path. The SRAM view is typical only, so its
 paths carry a 10% derate and their figures are estimates. Engine port
 budgets give 60% of the period to the outside in both directions.
+
+Implementation margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's limits are zero setup and hold slack and the
+library's slew and capacitance limits (320 ps at SS). The flow aims
+tighter, so that a small change of the layout or of the extraction does
+not reopen a closed level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow's aim
+     - At sign-off
+     - Reason
+   * - setup, func and bist at SS
+     - +20 ps
+     - at least +20 ps
+     - 2% of the period, the width of the record's window, so that a
+       run within the record stays met
+   * - hold, every mode at FF
+     - +5 ps
+     - at least +5 ps
+     - hold inside a hardened block reads 4 to 6 ps worse in flat timing
+       than alone
+   * - slew and capacitance
+     - 90% of the library limit (288 ps at SS)
+     - no slew pin above 300 ps
+     - the flow's and sign-off's extractions differ by up to 12 ps of
+       slew on the long wires
+
+These are the project's margins and apply at both levels and in flat
+timing. A miss of a margin does not fail the specification, and is
+recorded with its cause.
 
 Power and layers
 ----------------
