@@ -60,13 +60,15 @@ set port_buffer   BUFx4_ASAP7_75t_R
 set held_inputs   {scan_en scan_mode}
 set max_fanout    32
 set max_wire_length 100  ;# um between repeaters, under an engine and a channel
-set setup_margin  10     ;# ps
+set setup_margin  20     ;# ps
+set slew_aim      288    ;# ps, 90% of the library's 320 ps at SS
+set cap_margin    10     ;# percent under the library's limits
 set repair_modes  {bist}
 set spread_repeaters 1   ;# in lanes across the column
 set lane_margin   1.0    ;# um
 
 # ECO
-set eco_setup_margin 5   ;# ps
+set eco_setup_margin 20  ;# ps
 set eco_hold_margin  5   ;# ps
 set eco_reach        50  ;# ps, the largest miss that the ECO repairs
 

@@ -166,7 +166,7 @@ foreach corner [scene_names] {
 # 250 um and more in the top.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -cap_margin $cap_margin
 if {$spread_repeaters} {
   place_repeater_lanes
   estimate_parasitics -placement

@@ -258,6 +258,10 @@ proc read_constraints {{file ""}} {
   if {[llength $::unmatched]} {
     fail "constraints match nothing: [join [lsort -unique $::unmatched] {, }]"
   }
+
+  # The flow repairs slew to its own aim, under the library's limit, so
+  # that sign-off's extraction finds the same layout within the limit.
+  set_max_transition $::slew_aim [current_design]
 }
 
 proc report_corner_slacks {} {

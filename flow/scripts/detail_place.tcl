@@ -24,7 +24,7 @@ foreach port [get_ports $held_inputs] {
 # REPAIR
 # The fanout bound gives scan_en, the resets and the enables a buffer tree.
 set_max_fanout $max_fanout [current_design]
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -cap_margin $cap_margin
 
 # The BIST mode frees paths that func holds still, so setup is repaired in
 # it too, and the flow's func constraints are read back after.

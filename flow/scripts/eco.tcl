@@ -387,8 +387,8 @@ puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d pins over slew or 
   $setup $hold $electrical $violations [expr {[blocks_off_aim] ? "off" : "within"}]]
 
 # REPAIR
-# Misses are repaired on the extraction, and only the nets that the repair
-# touched are routed again. Unchanged cells are locked meanwhile, so that
+# Misses of the flow's margins are repaired on the extraction, and only the
+# nets that the repair touched are routed again. Unchanged cells are locked meanwhile, so that
 # only new and resized cells move. Each kind of repair runs only where it is
 # missed: a setup repair of a layout that met setup, on global-route
 # estimates, resized thousands of cells and lost 400 ps once routed again.
@@ -396,7 +396,7 @@ puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d pins over slew or 
 # stages instead.
 if {$setup < -$eco_reach || $hold < -$eco_reach} {
   puts [format "misses beyond the ECO's reach of %s ps: no repair" $eco_reach]
-} elseif {$setup < 0 || $hold < 0 || $electrical} {
+} elseif {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -418,14 +418,14 @@ if {$setup < -$eco_reach || $hold < -$eco_reach} {
 
   # Repeaters stay, as in the earlier stages: removing them left wires of
   # 380 um behind the smallest buffers and lost 70 ps once routed.
-  if {$setup < 0} {
+  if {$setup < $eco_setup_margin} {
     foreach mode $setup_modes {
       set ::SIGNOFF_MODE $mode
       read_constraints
       repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     }
   }
-  if {$hold < 0} {
+  if {$hold < $eco_hold_margin} {
     foreach mode $hold_modes {
       set ::SIGNOFF_MODE $mode
       read_constraints
