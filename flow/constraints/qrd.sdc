@@ -8,10 +8,11 @@ if {$mode ni {func bist shift}} {
 }
 
 # CLOCKS
+set speed_period 1000
 if {$mode eq "shift"} {
   set period 10000
 } else {
-  set period 1000
+  set period $speed_period
 }
 set reg_period 5000
 create_clock -name clk -period $period [get_ports clk]
@@ -130,9 +131,9 @@ set to_core [get_pins {u_reg_port.u_request_sync.stage1*/D u_reg_port.access_wri
   u_reg_port.access_addr*/D u_reg_port.access_wdata*/D}]
 set to_port [get_pins {u_reg_port.u_ack_sync.stage1*/D u_reg_port.u_core_sync.stage1*/D
   u_reg_port.reg_rdata*/D}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to $to_core
+set_max_delay $speed_period -ignore_clock_latency -from [get_clocks reg_clk] -to $to_core
 set_false_path -hold -from [get_clocks reg_clk] -to $to_core
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $to_port
+set_max_delay $speed_period -ignore_clock_latency -from [get_clocks clk] -to $to_port
 set_false_path -hold -from [get_clocks clk] -to $to_port
 
 # SCAN PORTS AT SPEED
