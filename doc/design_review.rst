@@ -137,3 +137,102 @@ that must show the fix. Run names are the testbench's ``+test=`` values.
      - The 10 ns scan mode leaves scan_en free at both levels, so that
        shift and capture paths are both timed.
      - shift mode of the sign-off timing
+
+Clock, repeater and spare plan
+------------------------------
+
+The planned clock trunk, the repeater stations, the spare cells and the
+implementation margins were reviewed before any layout work on them, by
+one reader who had no part in them and read only the requirements and
+the changed specification. The cases were worked with the kit's wire and
+cell figures and small static timing runs of the trunk and the buses.
+The specification was changed for every finding before the layout
+scripts were run. Findings K3 and K4 ask for RTL changes (a registered
+ready, copies of the bus sources), which the frozen RTL does not get, so
+their paths are judged in flat timing instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Balanced at SS with plain trunk wires, the engines spread by about
+       50 ps at FF (e0 +4 ps, e7 +53 ps), because a BUFx4 pad shrinks
+       from 34 ps to 17 ps while the far engines' wire delay does not.
+     - high
+     - The trunk runs on the kit's wide M6 and M7 wire, so its delay is
+       mostly that of cells, and FF is checked against the same 15 ps
+       window as SS.
+     - clock report of the final layout at SS and FF
+   * - K2
+     - Twice the plain width (0.064 um on M6 and M7) is not a legal
+       width in the kit, which allows 0.032, 0.160 and 0.288 um there.
+     - high
+     - Trunk rule of 0.160 um at 0.072 um spacing, branch rule of the
+       plain width at twice the spacing.
+     - routing and drc of the top's sign-off
+   * - K3
+     - e4's ready back to the corner through three stations takes about
+       920 ps at SS with OCV and skew, leaving nothing for the ready
+       select and the enables.
+     - high
+     - The RTL is frozen, so the ready bits get stations and are judged
+       at the implementation margin in flat timing and the top's
+       sign-off; the engines' aim moves from 5 ps early to the mean.
+     - flat timing, setup at SS
+   * - K4
+     - The forward budget left out the source flop, skew and OCV, and a
+       merge node's flop driving 212 um of M7 reaches about 510 ps of
+       slew.
+     - high
+     - A station at each node's output, a chained station delay of
+       about 160 ps in the budget, and the corner-to-e4 and corner-to-e7
+       bits judged in flat timing.
+     - flat timing, setup at SS; electrical of the top's sign-off
+   * - K5
+     - Engines 5 ps early cost hold on 8 x 417 result bits into the
+       merge nodes and setup on the long buses into the engines.
+     - medium
+     - The aim is the mean register arrival.
+     - hold buffer count in the layout record; hold at FF
+   * - K6
+     - The plan did not say how the trunk is kept from the tree builder
+       and repair, nor how the registers of the merge nodes far up the
+       column are clocked.
+     - medium
+     - The tree is built first with the engines off the net, the trunk
+       is added after it and is dont-touch, and the registers of the
+       nodes are on the tree as in a flat block, within 40 ps.
+     - skew check of the clock tree stage; clock report
+   * - K7
+     - The 45,000-cell goal was not derived.
+     - medium
+     - A table of the cells by class in the specification.
+     - cell count by class in the layout record
+   * - K8
+     - The spares' purpose, their tie cells in the counts, the spare
+       flop's treatment in timing and equivalence, grid points on the
+       SRAMs and 24 clusters over five channels were left open.
+     - medium
+     - Purpose, counts with ties, the flop's treatment, moved grid
+       points and 5 clusters a channel are stated.
+     - equiv, rtl, structure and constrained of both sign-offs; spare map
+   * - K9
+     - The hold margin, the record's window, capacitance and hold at SS
+       were not defined consistently.
+     - low
+     - Engine hold margin 10 ps, the 2% window defined, capacitance and
+       SS hold held at the specification's limits.
+     - flat timing; sign-off slack
+   * - K10
+     - The arm's pitch, the strip's track count and the BIST command,
+       flag and reset buses were missing or misstated.
+     - low
+     - Pitch of 148 um from the built engine, buses on M4 and M6 in the
+       strip, and the BIST and reset bits in the station table.
+     - station placement in the layout record

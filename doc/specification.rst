@@ -532,7 +532,7 @@ The top's clock is a planned trunk, not a tree built over the whole L.
 The engines carry their own trees (about 201 ps at SS and 115 ps at FF
 from the engine's clk pin to its registers), so each engine pin must be
 reached earlier than the top's registers by that insertion delay. The
-trunk follows the engines' clock pins, which sit at the middle of the
+trunk follows the engines' clock pins, which sit near the middle of the
 pin edge of every engine (x = 67.0 um in the engine), so the column's
 pins lie on one vertical line and the arm's pins on one horizontal line
 just below the strip.
@@ -557,35 +557,46 @@ just below the strip.
   are the channels where the engines' pins face each other, so every
   station serves one or two engines.
 - The arm trunk runs east on M6 in the strip, 6 um above the arm's pins,
-  with a station above the pin of e5, e6 and e7, 148 um apart.
+  with a station above the pin of e5, e6 and e7, 148 um apart (the
+  engine's 136 um and a channel).
 - Each engine pin is driven by a branch buffer (BUFx8) within 5 um of it.
-  Delay buffers (BUFx4) ahead of the branch buffer bring the engine to
-  the aim.
+  Delay buffers (BUFx4) at the engine pin bring the engine to the aim.
 - The top's registers and clock gates hang on a tree that the tree
-  builder makes from the end of a chain of delay buffers at the root.
-  The chain holds the engines' insertion delay in the part of the tree
-  that all of the top's registers share, where it costs no skew between
-  them.
+  builder makes behind a chain of delay buffers at the root, as it
+  would for a flat block, registers of the merge nodes in the channels
+  and the strip included. The chain holds the engines' insertion delay
+  in the part of the tree that all of the top's registers share, where
+  it costs no skew between them.
 
-The aim for an engine is the mean clock arrival at the top's registers,
-less 5 ps. An engine's register arrival is the arrival at its clk pin
-plus its view's insertion delay, and it must lie within 15 ps of the aim
-at SS and at FF. The top's register skew must be at most 40 ps at both
-corners. The stations, branch buffers and delay chain are placed by
-script from the positions of the engine pins, and the balance adds delay
-buffers at early engines and lengthens the root chain while any engine
-is late, first on the placement estimate, then on the global route, then
-on the routed and extracted layout. These figures are read on the final
-layout with the same extraction as sign-off's.
+The tree is built first, with the engines' pins off the net, and the
+trunk is added after it, so the tree builder never sees the trunk. The
+trunk's cells are kept from repair (dont-touch).
 
-The trunk and branch nets get a non-default rule of twice the width and
-twice the spacing, on M6 and M7 for the trunk and M4 to M7 for the
-branches and the register tree. Both routers keep these nets to the
-layers of the rule, and route them before the signal nets, so that the
-balance set on the global route is still there after detailed routing.
-A clock wire on another layer than the one the balance read changes its
-arrival by tens of picoseconds, since M4 has 1.7 times the resistance
-of M6.
+The trunk runs on the kit's wide M6 and M7 wire (0.160 um, 0.072 um
+apart), the only legal width between the plain 0.032 um and 0.288 um.
+It has a fifth of the resistance of a plain wire, so the trunk's delay
+is mostly that of its cells and follows them from SS to FF, as the
+engines' own trees do. With plain wires the engines balanced at SS would
+spread by about 50 ps at FF, since the far engines' share of wire delay
+does not shrink with the cells. The branches keep the plain width at
+twice the spacing. Both routers keep the trunk to M6 and M7 and route it
+before the signal nets, so that the balance set on the global route is
+still there after detailed routing. A clock wire on another layer than
+the one the balance read changes its arrival by tens of picoseconds,
+since M4 has 1.7 times the resistance of M6.
+
+The aim for an engine is the mean clock arrival at the top's registers.
+A late engine gains setup on the long buses into it and hold on the
+short result paths out of it, and an early one gains setup on its ready
+bits back to the corner, so the aim sits between them. An engine's
+register arrival is the arrival at its clk pin plus its view's insertion
+delay, and it must lie within 15 ps of the aim at SS and at FF. The
+top's register skew must be at most 40 ps at both corners. The balance
+adds delay buffers at early engines and lengthens the root chain while
+any engine is late, on the placement estimate and again on the global
+route, at SS. FF and the routed and extracted layout are checked against
+the same window. These figures are read on the final layout with the
+same extraction as sign-off's.
 
 Repeater stations
 -----------------
@@ -594,7 +605,9 @@ The long buses of the top run beside the clock trunk and get their
 repeaters at the same places. A station is a row of buffers (BUFx4), one
 per bit, spread across the channel or the strip so that each bit keeps a
 straight track. The stations are placed by script before timing repair,
-which then only sizes them and repairs what the plan leaves.
+which then only sizes them and repairs what the plan leaves. Bits that
+run back to the corner (ready, BIST flags) get stations at the same
+places.
 
 .. list-table::
    :header-rows: 1
@@ -614,68 +627,101 @@ which then only sizes them and repairs what the plan leaves.
      - corner to e4 and to e7
      - 440 um up, 445 um east
      - gap, ch12, ch34; above e5, e6, e7
+   * - BIST command (bist_*) and the engines' reset copy
+     - 15
+     - corner to e4 and to e7
+     - 440 um up, 445 um east
+     - gap, ch12, ch34; above e5, e6, e7
    * - P34 to the final stage
      - 417
      - ch34 to the inner corner
      - 440 um
-     - ch12, gap
+     - at P34's output, ch12, gap
    * - P12 to the final stage
      - 417
      - ch12 to the inner corner
      - 230 um
-     - gap
+     - at P12's output, gap
    * - P67 to P5, P5 to the final stage
      - 417 each
      - along the strip
      - 150 um, 200 um
-     - one above e5 on P5's output
+     - at each node's output, one above e5 on P5's output
+
+A station also stands at each merge node's output, because a node's
+flop driving 212 um of M7 would reach about 510 ps of slew. The strip is
+35 um high and has 546 M6 tracks, fewer than the 734 bits at its west
+end, so its buses run on M4 and M6.
 
 The spacing follows from the slew margin. A BUFx4 at SS driving 212 um of
 M7 (2.7 kohm, 31 fF) gives 153 ps of slew at the far end, against the
 repair's aim of 288 ps, and 114 ps of delay, cell and wire, a station
-(a static timing run on an ideal distributed wire). The three stations to
-e4 or e7 thus take about 350 ps, inside the 600 ps that the engine's
-budget leaves outside it. Repair's length limit is set to 230 um, above
+(a static timing run on an ideal distributed wire). In a chain, where
+each station sees the last one's slew, a station takes about 160 ps, so
+a bit from the corner to e4 or e7 takes about 500 ps with its source
+flop, inside the 600 ps that the engine's budget leaves outside it but
+with little to spare. These paths are therefore judged in flat timing at
+the implementation margin. Repair's length limit is set to 230 um, above
 the station spacing, so that repair adds no repeaters of its own on a
-planned bus. A bus's per-engine valid and
-ready bits follow the same stations.
+planned bus.
 
-The layout's record counts the top's inserted cells by class (stations,
-repair buffers, hold buffers, slew repair, clock, taps and spares) before
-and after the plan. The goal is at most 45,000 cells in the placed top,
-taps included and spares aside.
+The goal is at most 45,000 cells in the placed top, taps included and
+spares aside. It follows from the cells that the layout must add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+   * - synthesized logic
+     - 22,326
+   * - taps
+     - 5,577
+   * - stations
+     - about 4,000
+   * - clock tree and trunk
+     - about 400
+   * - timing, slew and hold repair
+     - at most 12,700
+
+The layout's record counts the top's inserted cells by these classes
+before and after the plan.
 
 Spare cells
 -----------
 
-Both levels carry spare cells, so that a late fix can be made in metal
-alone. A cluster holds one NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1,
-INVx2, BUFx12f and SDFHx1, all RVT, with one TIELOx1 that ties every
-input of the cluster low, the flop's clock included. Outputs are left
-open. The clusters make up about 1% of each level's placed cells:
+Both levels carry spare cells, so that the chip can take a late fix in
+metal alone once the base layers are fixed. A cluster holds one NAND2x1,
+NOR2x1, AOI21x1, OAI21x1, XOR2x1, INVx2, BUFx12f and SDFHx1, all RVT,
+with one TIELOx1 that ties every input of the cluster low, the flop's
+clock included. Outputs are left open. The clusters make up about 1% of
+each level's placed cells:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Clusters
-     - Spare cells
+     - Cells, ties included
      - Where
    * - qrd_engine
      - 36
-     - 288
-     - a 6 x 6 grid over the standard-cell area, off the SRAMs
+     - 324
+     - a 6 x 6 grid over the standard-cell area; a point on an SRAM or
+       its halo moves to the nearest free row
    * - qrd
-     - 56
-     - 448
-     - 16 in the corner, 16 in the strip, 24 in the column channels
+     - 55
+     - 495
+     - 15 in the corner, 15 in the strip, 5 in each of the five column
+       channels
 
 The spares are placed after global placement, legalized and then fixed,
 and every spare but the flop is kept from repair (dont-touch). The flop is
-left free, because the tree builder stops on a dont-touch flop; its clock
-is tied, so it is no sink. A spare flop is in no scan chain. A generated
-list of every spare (level, instance, cell, location) goes into the
-hand-off, and cell counts give the spares apart.
+left free, because the tree builder stops on a dont-touch flop. Its clock
+is tied and its output open, so it is no timing endpoint, no sink of the
+tree and unobservable to equivalence. A spare flop is in no scan chain. A
+generated list of every spare (level, instance, cell, location) goes
+into the hand-off, and cell counts give the spares apart.
 
 Timing rules
 ------------
@@ -706,22 +752,25 @@ not reopen a closed level.
    * - setup, func and bist at SS
      - +20 ps
      - at least +20 ps
-     - 2% of the period, the width of the record's window, so that a
-       run within the record stays met
+     - 2% of the period; the record check takes a figure within 2% of
+       the recorded one as unchanged, so a setup slack that can drift
+       by that much unseen stays met
    * - hold, every mode at FF
-     - +5 ps
-     - at least +5 ps
+     - +5 ps at the top, +10 ps in the engine
+     - at least +5 ps, at both levels and in flat timing
      - hold inside a hardened block reads 4 to 6 ps worse in flat timing
-       than alone
+       than alone, so the engine keeps the larger margin
    * - slew and capacitance
      - 90% of the library limit (288 ps at SS)
      - no slew pin above 300 ps
      - the flow's and sign-off's extractions differ by up to 12 ps of
        slew on the long wires
 
-These are the project's margins and apply at both levels and in flat
-timing. A miss of a margin does not fail the specification, and is
-recorded with its cause.
+Capacitance is held to the library's limits at sign-off, and hold at SS
+to zero, as the specification's limits say. These are the project's
+margins and apply at both levels and in flat timing. The limits files are
+unchanged by them. A miss of a margin does not fail the specification,
+and is recorded with its cause.
 
 Power and layers
 ----------------
