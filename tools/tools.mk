@@ -96,6 +96,12 @@ sim:
 
 .PHONY: sim
 
+# SIMULATION FROM ALL ONES
+# $(call sim_ones,TOP,SEED,FILES AND PLUSARGS) runs qrd and everything below
+# it in two states, every register and memory starting at 1 as in the
+# mutation check of sign-off. The testbench stays in four states.
+sim_ones = $(SIM) --top $(1) --seed $(2) --two-state=1 --two-state-module qrd $(3)
+
 # SCAN SHIFT
 # Every chain of the final netlist at both levels, with the chain map of the
 # same layout run. The top runs with the engine netlist linked in, so that
