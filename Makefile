@@ -42,6 +42,7 @@ ENGINE_PLACED_DEF     := build/qrd_engine/4_place.def
 SIGNOFF_OUT ?= build/signoff/make
 
 include tools/tools.mk
+include tests/probes/probes.mk
 -include flow/flow.mk
 -include flow/checks/checks.mk
 -include flow/handoff/handoff.mk
