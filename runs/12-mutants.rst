@@ -22,11 +22,19 @@ enable or on the count of reciprocal square root issues would have nothing
 to observe, because neither net keeps its name in the netlist and neither
 reaches the SRAM pins.
 
-To put numbers beside the arguments we bound counters into a private build
-of the RTL testbench (the check's compile line with one bind file added,
-kept outside the project) and ran all eleven tests with seed 1 and the
-all-ones start that the check uses. Counting starts after the power-on
-reset. All eleven runs passed.
+To put numbers beside the arguments we bind counters into the RTL
+testbench from ``tests/probes/mutant_probes.sv``. The testbench files are
+unchanged. ``make mutant-probes`` runs all eleven tests with seed 1 in the
+simulator, with qrd and everything below it starting from all ones as in
+the check, and writes ``build/probes/summary.txt``. Counting starts at the
+first clk edge after an engine has seen its reset low and then high,
+because the engine reset registers start at one as well. The run fails when a condition of
+the table below is counted, when a test fails, and when a probe line is
+missing or a probe sees an unknown bit. All eleven runs passed.
+
+The first figures of this record came from a bind file that was not kept,
+compiled with the check's own command line. The committed probe reproduces
+every one of them, the 3,789 waits and the 95,214 loads included.
 
 .. list-table::
    :header-rows: 1
@@ -37,25 +45,110 @@ reset. All eleven runs passed.
    * - 6
      - a word without the start mark at the head of an engine's word
        buffer while no bank is free
-     - 0 in every run. Start words waited 3,789 engine cycles with no
-       free bank in est_ahead, and no word was dropped for want of a
-       filling bank.
+     - 0 in every run, over 34,638 engine cycles with a word at the head.
+       Start words waited 3,789 engine cycles with no free bank in
+       est_ahead, and no word was dropped for want of a filling bank.
    * - 11
      - an enable of a datapath register high while datapath_enable is low
-     - 0 in every run
+     - 0 in every run, over 293,835 engine cycles with an enable high
    * - 11
      - a use of the read register, a lane result or a rsqrt sum when the
        gate was closed at one of the edges that made it
-     - 0 in every run
+     - 0 in every run, over 402,635 uses
    * - 91
      - a rsqrt post whose operands were loaded outside an issue cycle
-     - 0 in every run. The mutant loads operand_b in 95,214 more engine
-       cycles than the design in workload.
+     - 0 in every run, over 134,156 posts. The mutant loads operand_b in
+       95,214 more engine cycles than the design in workload.
    * - 15
      - the mutant's collar flag, modelled in all 16 collars, differs from
        the real one while bist.enable is high, clear cycle aside
-     - 0 in every run. The mutant's flag is set in every collar after
-       every core reset of these runs.
+     - 0 in every run, over 3,287,072 collar cycles in bist, bist_traffic
+       and reg_reset. The mutant's flag is set in every collar after
+       every core reset of these runs, 272 of 272 collar resets with the
+       power-on reset included.
+
+For a lane result the edges that made it run from the issue of the first
+term of its sum to the edge before writeback, and every writeback was
+checked to be the issue six edges before it. A read register value is
+made at the edge before its use, and a rsqrt sum at the three edges from
+its issue.
+
+The summary of that run gives the figures that are not zero by design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Start word waits
+     - Extra operand_b loads
+     - Collar resets with the flag set
+     - Wall time
+   * - workload
+     - 0
+     - 95,214
+     - 16 of 16
+     - 2.7 s
+   * - natural
+     - 0
+     - 5,848
+     - 16 of 16
+     - 2.4 s
+   * - backpressure
+     - 0
+     - 42,285
+     - 16 of 16
+     - 2.9 s
+   * - slots
+     - 0
+     - 29,616
+     - 16 of 16
+     - 3.7 s
+   * - core_reset
+     - 0
+     - 19,865
+     - 48 of 48
+     - 4.1 s
+   * - bist_traffic
+     - 0
+     - 17,784
+     - 16 of 16
+     - 3.6 s
+   * - reg_reset
+     - 0
+     - 0
+     - 64 of 64
+     - 1.0 s
+   * - bist
+     - 0
+     - 0
+     - 16 of 16
+     - 3.7 s
+   * - edges
+     - 0
+     - 12,008
+     - 16 of 16
+     - 2.7 s
+   * - est_ahead
+     - 3,789
+     - 39,643
+     - 16 of 16
+     - 4.1 s
+   * - partial_slot
+     - 0
+     - 3,092
+     - 32 of 32
+     - 2.6 s
+
+The eleven runs take 35 s in all, one after another with 4 threads each.
+
+``make mutant-probes-broken`` shows that a count fails the run. It runs
+est_ahead on a copy of the anchor store in which a bank turns readable one
+word early, so that the last word of a slot can meet two readable banks::
+
+   PROBE est_ahead m6 blocked=17 head_words=9928 start_waits=3789 drops=25
+   FAIL est_ahead: m6 blocked=17
+
+The bench passes on that copy.
 
 Mutant 15, top
 --------------
@@ -248,7 +341,17 @@ Not checked
 - No proof of the four arguments finished. The check's proofs ended
   without a result or at their frame limit for mutants 6, 15 and 91, and
   reported the first-frame difference for mutant 11 discussed above.
-- The counters ran on one seed and the all-ones start only, and they are
-  not part of the project, because the bench may not reach inside dut.
+- The counters ran on one seed and the all-ones start only. They run on
+  the RTL testbench alone, not in the check, whose flattened netlist keeps
+  none of the nets they watch.
+- The counters run in the project's simulator, not in the check's build
+  of the testbench. In that build the testbench's own variables start at
+  ones too, and here they start unknown, because only qrd and what lies
+  below it run in two states.
+- Only the broken copy above is kept. Three more, each breaking the
+  argument of one mutant, were run once and not kept. They were a
+  datapath enable without pipeline_busy (mutant 11), rsqrt posts one
+  cycle early (mutant 91) and a BIST run without its clear phase
+  (mutant 15), and each made its own counter count.
 - The four survivors remain in the lists. The bench has one run left under
   the check's limit of twelve, and none of the four needs it.
