@@ -10,6 +10,9 @@ SIM_EXE   := poppy
 EQUIV_EXE := eqcheck
 
 PNR   := $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit
+
+# The router's own per-net layers and routing order, for the clock trunk.
+ROUTE_HOOK := tools/clock_routes.tcl
 SIM   := $(SIM_EXE) sim --threads $(THREADS)
 EQUIV := $(EQUIV_EXE)
 
