@@ -44,7 +44,7 @@ FLOW_SCRIPTS := flow/scripts/common.tcl
 layout_env = DESIGN=$(1) RESULTS=$($(1)_DIR) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$($(1)_MACRO_LEFS)' \
   LIBS='$(strip $(call $(1)_LIBS,$(2)))' SDC=flow/constraints/$(1).sdc \
-  DONT_USE='$(LAYOUT_DONT_USE)'
+  DONT_USE='$(LAYOUT_DONT_USE)' ROUTE_HOOK='$(ROUTE_HOOK)'
 
 # From the clock tree on, the stages also read the fast corner for hold.
 fast_env = FAST_LIBS='$(strip $(call $(1)_LIBS,FF))'
@@ -83,7 +83,7 @@ $($(1)_DIR)/4_place.odb $($(1)_DIR)/4_place.def $($(1)_DIR)/4_place.v &: $(call 
 
 # CTS_ARGS comes from the tool's own make include, for options of its tree
 # builder that OpenROAD lacks.
-$($(1)_DIR)/5_cts.odb $($(1)_DIR)/5_cts.def &: $(call content,$($(1)_DIR)/4_place.odb flow/scripts/clock_tree.tcl flow/$(1)/config.tcl)
+$($(1)_DIR)/5_cts.odb $($(1)_DIR)/5_cts.def &: $(call content,$($(1)_DIR)/4_place.odb flow/scripts/clock_tree.tcl flow/$(1)/config.tcl $(wildcard flow/$(1)/clock_trunk.tcl) $(ROUTE_HOOK))
 	$$(call layout_step,$(1),5_cts,flow/scripts/clock_tree.tcl,SS,$$(call fast_env,$(1)) CTS_ARGS='$$(CTS_ARGS)')
 
 $($(1)_DIR)/6_1_global_route.odb $($(1)_DIR)/6_1_global_route.def &: $(call content,$($(1)_DIR)/5_cts.odb flow/scripts/global_route.tcl)

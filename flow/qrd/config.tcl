@@ -12,6 +12,7 @@ set fence_final   50.0   ;# um, square of the final gather stage in the inner co
 # PINS
 set pin_spacing   2      ;# tracks
 set pin_inset     0.1    ;# um between a detector pin and the notch edge
+set clock_pin_drop 3.0   ;# um from the strip's north edge down to the clk pin
 
 # POWER GRID
 set mesh_width    1.8    ;# um, M8 and M9 straps
@@ -72,19 +73,33 @@ set eco_setup_margin 20  ;# ps
 set eco_hold_margin  5   ;# ps
 set eco_reach        50  ;# ps, the largest miss that the ECO repairs
 
+# CLOCK TRUNK
+set clock_trunk_buffer  BUFx12f_ASAP7_75t_L
+set clock_branch_buffer BUFx8_ASAP7_75t_L
+set clock_trunk_width   {M4:M5 0.024 M6:M7 0.032}
+set clock_trunk_spacing {M4:M5 0.048 M6:M7 0.064}   ;# twice the plain spacing
+set clock_trunk_layers  M6-M7
+set clock_root_drop     4.0   ;# um from the strip's north edge down to the root
+set arm_trunk_rise      6.0   ;# um from the arm's clock pins up to its trunk
+set branch_offset       2.0   ;# um from an engine's clock pin into its channel
+
 # CLOCK TREE
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size     24
 set clock_cluster_diameter 20   ;# um
+set clock_buffer_distance  60   ;# um between buffers on the tree's long branches
 set max_clock_skew    60   ;# ps between registers of clk, at each corner
-set clock_delay_stages 4    ;# buffers at the root ahead of every sink but the engines
+set clock_delay_stages 1    ;# buffers at the root ahead of every sink but the engines
 set clock_delay_cell  BUFx4_ASAP7_75t_L
 set early_clock_masters {qrd_engine}
-set block_clock_lead  5    ;# ps, aim of the engines ahead of the registers
+set block_clock_lead  0    ;# ps, aim of the engines ahead of the registers
 set block_clock_late  12   ;# ps past the aim before the register chain grows, half a chain buffer
 set block_clock_early 9    ;# ps before the aim, about half a delay buffer
 set block_clock_step  30   ;# ps, first guess of a delay buffer at an engine pin
+set block_clock_window 15  ;# ps from the registers' mean, on the routed layout
+set pad_delay_slow    22   ;# ps, a delay buffer at an engine pin, routed, SS
+set pad_delay_fast    12   ;# ps, the same at FF
 set detached_clock_pins {}
 set setup_modes   {func bist}
 set hold_modes    {func bist shift}

@@ -32,8 +32,14 @@ proc place_design_pins {} {
       -location [list $x [expr {$notch_y - $::pin_inset - 0.2}]] -pin_size [list [layer_width M5] 0.4]
   }
 
+  # CLOCK
+  # The clock pin is fixed just below the strip's north edge, beside the
+  # root of the trunk, so that the trunk's plan holds from run to run.
+  set clock_y [lindex [track_positions M4 [expr {$notch_y - $::clock_pin_drop}] $notch_y] 0]
+  place_pin -pin_name clk -layer M4 -location [list 0.2 $clock_y] -pin_size [list 0.4 [layer_width M4]]
+
   # WEST AND SOUTH
-  set_io_pin_constraint -pin_names [port_names {clk rst_n est_* rx_*}] -region left:1-[expr {$notch_y - 1}]
+  set_io_pin_constraint -pin_names [port_names {rst_n est_* rx_*}] -region left:1-[expr {$notch_y - 1}]
   set_io_pin_constraint -pin_names [port_names {reg_* scan_*}] -region bottom:1-[expr {$notch_x + $gap_x - 1}]
   place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance $::pin_spacing -min_distance_in_tracks \
     -exclude top:* -exclude right:*

@@ -63,9 +63,26 @@ if {$clock_delay_stages > 0} {
   estimate_parasitics -placement
 }
 
+# ENGINE CLOCK PINS
+# A level with a planned trunk takes the engines' clock pins off the net
+# before the tree is built, and the trunk reaches them after it.
+set trunk_script $flow_dir/$design/clock_trunk.tcl
+set engine_pins {}
+if {[file exists $trunk_script]} {
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] in $early_clock_masters} {
+      lappend engine_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
 # TREE
 set tree_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
+if {[info exists clock_buffer_distance]} {
+  lappend tree_args -distance_between_buffers $clock_buffer_distance
+}
 if {[info exists ::env(CTS_ARGS)]} {
   lappend tree_args {*}$::env(CTS_ARGS)
 }
@@ -143,10 +160,16 @@ dict for {iterm net_name} $detached {
 detailed_placement
 connect_supplies
 
+# TRUNK
+if {[llength $engine_pins]} {
+  source $trunk_script
+}
+
 # BLOCK BALANCE
 estimate_parasitics -placement
 balance_block_clocks cts placement
 connect_supplies
+keep_trunk_routes
 
 # The tree must hold the registers of clk within max_clock_skew at every
 # corner, before any repair spends skew on timing.

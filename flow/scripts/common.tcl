@@ -521,21 +521,50 @@ proc set_layers {} {
     -clock $::min_clock_layer-$::max_signal_layer
 }
 
+# The clock trunk keeps to its own layers and is routed ahead of the signal
+# nets, through the router's per-net setting, which the database keeps.
+# Without the hook the trunk has only its wide rule.
+proc keep_trunk_routes {} {
+  set block [ord::get_db_block]
+  set trunk [odb::dbStringProperty_find $block clock_trunk_nets]
+  if {$trunk eq "NULL" || $::env(ROUTE_HOOK) eq ""} return
+  source $::env(ROUTE_HOOK)
+  set nets {}
+  foreach name [$trunk getValue] {
+    lappend nets [$block findNet $name]
+  }
+  hold_clock_routes $nets $::clock_trunk_layers
+  set branches {}
+  foreach name [[odb::dbStringProperty_find $block clock_branch_nets] getValue] {
+    lappend branches [$block findNet $name]
+  }
+  hold_clock_routes $branches $::min_clock_layer-$::max_signal_layer
+}
+
 # BLOCK CLOCK BALANCE
 # A hardened block's registers are clocked by the latency at its clock pin
 # plus the insertion delay of its view. Each block is brought to
-# block_clock_lead ahead of the mean of this level's registers at the slow
-# corner, one buffer at a time: a block that is early gets a delay buffer at
+# block_clock_lead ahead of the mean of this level's registers, taken as
+# the mean of its offsets at the corners loaded, because the top's wires
+# make up a larger share of a far block's latency at the fast corner than
+# at the slow one: a block that is early gets a delay buffer at
 # its clock pin, and when any block is late the chain of delay buffers ahead
 # of this level's registers grows by one. The tree builder balances the
 # blocks only roughly, and the placement estimate of the clock wires missed
 # the routed latency of the registers by 34 ps, so the balance is repeated
 # on the global route.
-proc block_offset {name} {
+proc block_offset {name {corners {}}} {
+  if {![llength $corners]} {
+    set corners [scene_names]
+  }
   set pin [get_pins $name/clk]
-  set inside [block_insertion [get_property [get_cells $name] ref_name] slow [get_property $pin slew_max_rise]]
-  lassign [spread [register_latencies slow]] - mean -
-  expr {[clock_latency $pin slow] + $inside - $mean}
+  set total 0
+  foreach corner $corners {
+    set inside [block_insertion [get_property [get_cells $name] ref_name] $corner [get_property $pin slew_max_rise]]
+    lassign [spread [register_latencies $corner]] - mean -
+    set total [expr {$total + [clock_latency $pin $corner] + $inside - $mean}]
+  }
+  expr {$total / [llength $corners]}
 }
 
 proc centre_of {box} {
@@ -638,26 +667,34 @@ proc balance_block_clocks {tag source} {
     set offsets [block_offsets $blocks]
   }
 
+  # An early block gets as many buffers at once as the last measured step
+  # says it needs, and later rounds correct by one.
   for {set round 0} {$round < 4} {incr round} {
     set added {}
     foreach inst $blocks {
       set offset [dict get $offsets $inst]
       if {$offset >= $aim - $::block_clock_early || $offset + $step > $latest_allowed} continue
+      set count [expr {max(1, int(($aim - $offset) / $step + 0.5))}]
+      while {$count > 1 && $offset + $count * $step > $latest_allowed} {
+        incr count -1
+      }
       set name [$inst getName]
       set label [string map {\\ {} . _ [ _ ] _} $name]
       lassign [centre_of [[$inst findITerm clk] getBBox]] x y
-      insert_buffer -buffer_cell $::clock_delay_cell -load_pins [get_pins $name/clk] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name ${label}_${tag}_clock_delay_$round -net_name ${label}_${tag}_clock_delay_net_$round
-      lappend added $inst
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $::clock_delay_cell -load_pins [get_pins $name/clk] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name ${label}_${tag}_clock_delay_${round}_$index -net_name ${label}_${tag}_clock_delay_net_${round}_$index
+      }
+      dict set added $inst $count
     }
-    if {![llength $added]} break
+    if {![dict size $added]} break
     detailed_placement
     refresh_parasitics $source
     set before $offsets
     set offsets [block_offsets $blocks]
-    set steps [lmap inst $added {expr {[dict get $offsets $inst] - [dict get $before $inst]}}]
+    set steps [lmap {inst count} $added {expr {([dict get $offsets $inst] - [dict get $before $inst]) / $count}}]
     set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
-    puts [format "%s: %d blocks delayed at their pins by %.1f ps on average" $tag [llength $added] $step]
+    puts [format "%s: %d blocks delayed at their pins, %.1f ps a buffer on average" $tag [dict size $added] $step]
   }
 }

@@ -330,26 +330,89 @@ proc route_stations {net strong loads} {
   llength $chosen
 }
 
-# Whether a hardened block is clocked outside the aim of the balance, on
-# the extracted wires. The tree of the routed level had the column's engines
-# 17 to 29 ps late and the arm's 16 to 23 ps early, where the global route's
-# estimate had them all within 11 ps of the aim. Balancing here again, with
-# buffers in the routed tree, left 5,551 router violations and a setup miss
-# of 475 ps, so the ECO only reports it.
+# BLOCK CLOCK TRIM
+# The routed trunk is timed on the extraction at both corners, and each
+# block whose register arrival lies more than block_clock_window from the
+# registers' mean gets delay buffers added at its pin or taken away, by the
+# count that brings the worse of its two corners nearest the mean. Only the
+# nets at the block's pin change. The global route's estimate had read the
+# arm's trunk in the strip about 100 ps slower than the router laid it, so
+# the trunk is balanced on the placement estimate and trimmed here.
+proc block_pads {inst} {
+  set pads {}
+  set net [[$inst findITerm clk] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne $::clock_delay_cell
+        || ![string match *clock_delay* [$driver getName]]} break
+    lappend pads $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $pads
+}
+
+proc block_clock_offsets {} {
+  set offsets {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ni $::early_clock_masters} continue
+    set name [$inst getName]
+    dict set offsets $inst [list [block_offset $name slow] [block_offset $name fast]]
+  }
+  return $offsets
+}
+
 proc blocks_off_aim {} {
   if {![llength $::early_clock_masters]} {
     return 0
   }
   set aim [expr {-$::block_clock_lead}]
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] ni $::early_clock_masters} continue
-    set offset [block_offset [$inst getName]]
-    if {$offset > $aim + $::block_clock_late
-        || ($offset < $aim - $::block_clock_early && $offset + $::block_clock_step <= $aim + $::block_clock_late)} {
-      return 1
+  dict for {inst pair} [block_clock_offsets] {
+    foreach offset $pair {
+      if {abs($offset - $aim) > $::block_clock_window} {
+        return 1
+      }
     }
   }
   return 0
+}
+
+proc trim_block_clocks {} {
+  set aim [expr {-$::block_clock_lead}]
+  set changed 0
+  dict for {inst pair} [block_clock_offsets] {
+    lassign $pair slow fast
+    set pads [block_pads $inst]
+    set best 0
+    set best_error [expr {max(abs($slow - $aim), abs($fast - $aim))}]
+    for {set count [expr {-[llength $pads]}]} {$count <= 6} {incr count} {
+      set error [expr {max(abs($slow + $count * $::pad_delay_slow - $aim), abs($fast + $count * $::pad_delay_fast - $aim))}]
+      if {$error < $best_error - 2} {
+        set best $count
+        set best_error $error
+      }
+    }
+    if {$best == 0 || max(abs($slow - $aim), abs($fast - $aim)) <= $::block_clock_window} continue
+    set name [$inst getName]
+    set label [string map {\\ {} . _ [ _ ] _} $name]
+    if {$best < 0} {
+      remove_buffers {*}[lmap pad [lrange $pads 0 [expr {-$best - 1}]] { $pad getName }]
+    } else {
+      lassign [centre_of [[$inst findITerm clk] getBBox]] x y
+      for {set index 0} {$index < $best} {incr index} {
+        insert_buffer -buffer_cell $::clock_delay_cell -load_pins [get_pins $name/clk] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name ${label}_eco_clock_delay_$index -net_name ${label}_eco_clock_delay_net_$index
+      }
+    }
+    puts [format "%s: %+.1f ps at SS, %+.1f ps at FF, %+d delay buffers" $name $slow $fast $best]
+    incr changed
+  }
+  return $changed
 }
 
 proc router_violations {} {
@@ -396,7 +459,7 @@ puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d pins over slew or 
 # stages instead.
 if {$setup < -$eco_reach || $hold < -$eco_reach} {
   puts [format "misses beyond the ECO's reach of %s ps: no repair" $eco_reach]
-} elseif {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical} {
+} elseif {$setup < 0 || $hold < $eco_hold_margin || $electrical || [blocks_off_aim]} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -404,6 +467,9 @@ if {$setup < -$eco_reach || $hold < -$eco_reach} {
     }
   }
   global_route -start_incremental
+  if {[blocks_off_aim]} {
+    trim_block_clocks
+  }
 
   # Slew is mended on the extraction, which holds the coupling of the wires
   # that crowd M7 over the engines and that no estimate sees. A full
@@ -417,8 +483,12 @@ if {$setup < -$eco_reach || $hold < -$eco_reach} {
   }
 
   # Repeaters stay, as in the earlier stages: removing them left wires of
-  # 380 um behind the smallest buffers and lost 70 ps once routed.
-  if {$setup < $eco_setup_margin} {
+  # 380 um behind the smallest buffers and lost 70 ps once routed. Setup is
+  # repaired here only where it is missed, because a repair of a routed top
+  # at +11.6 ps towards the +20 ps margin put in 666 buffers for one
+  # endpoint and ended at -68.7 ps once routed again. The margin is reached
+  # before routing.
+  if {$setup < 0} {
     foreach mode $setup_modes {
       set ::SIGNOFF_MODE $mode
       read_constraints
@@ -458,6 +528,11 @@ if {$violations != 0} {
   lassign [worst_slacks [concat $setup_modes $hold_modes]] setup hold
   puts [format "after the ECO: setup %.1f ps, hold %.1f ps, %d pins over slew or capacitance, %d router violations" \
     $setup $hold [electrical_violations] [router_violations]]
+  if {[llength $early_clock_masters]} {
+    dict for {inst pair} [block_clock_offsets] {
+      puts [format "%s: %+.1f ps at SS, %+.1f ps at FF from the registers' mean" [$inst getName] {*}$pair]
+    }
+  }
 }
 
 check_supplies

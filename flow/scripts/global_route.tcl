@@ -18,12 +18,21 @@ global_route -verbose -congestion_report_file $results/reports/6_1_congestion.rp
 estimate_parasitics -global_routing
 report_corner_slacks
 
+# BLOCK CLOCKS
+# The estimate reads the arm's trunk in the strip about 100 ps slower than
+# the router lays it, so the balance of the clock tree stage stands and the
+# offsets are only reported here.
+if {[llength $early_clock_masters]} {
+  block_offsets [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] getName] in $early_clock_masters ? $inst : [continue]}
+  }]
+}
+
 # REPAIR
 # Wires are now known, so setup is repaired once more in each mode, then
 # hold. Moved and new cells are routed again incrementally. The repeaters
 # stay, since removing them left nets of 250 um and more after the tree.
 global_route -start_incremental
-balance_block_clocks route global_routing
 if {$spread_repeaters} {
   place_repeater_lanes
   estimate_parasitics -global_routing
