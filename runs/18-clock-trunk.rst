@@ -1,0 +1,151 @@
+Planned top clock
+=================
+
+Release 1.0 let the tree builder reach the engines' clock pins along with
+the top's registers. The routed top had the engines' register arrivals
+spread over 67.5 ps at SS, e5 49 ps ahead of the registers' mean, because
+the router laid part of e5's branch on M6 where the global route had it
+on M4. Here the engines are reached by the trunk of the specification
+(section Clock structure), and the tree builder makes the register tree
+alone. Three layouts were routed to the ECO; each figure below is from
+the flow's clock report of the layout named (``make qrd-clock-report``,
+OpenROAD's extraction, as sign-off extracts), at commit e3d322b unless
+the attempt says otherwise. None of them has the repeater stations or the
+spares yet.
+
+Attempts
+--------
+
+A. Trunk on the kit's wide wire. The rule of 0.160 um at 0.072 um spacing
+on M6 and M7 found no room on M7 over the column in global routing. The
+router led the trunk round on M4 and M5, 101 fF of wire on the 212 um
+from the gap to ch12, and the stations' arrivals came out 140 to 168 ps
+late at the column's far engines. The same nets without the wide rule
+kept to M6 and M7 at 27 to 28 fF. The run was stopped at global route.
+The trunk now keeps the plain width at twice the spacing, which misses
+the wider width that the plan first asked for.
+
+B. A station in every channel (five up the column, five along the strip),
+balanced again on the global route. The global route's estimate read e7
+106 ps late, the balance lengthened the root chain by four buffers, and
+the router then laid the strip's trunk straight: e7 ended 88 ps early and
+e6 51 ps early at SS. Five stations were no faster than three in the
+column and slower in the strip.
+
+C. Three stations a side, as planned, balanced on the mean of the SS and
+FF offsets at the clock tree stage, only reported at global route, and
+trimmed on the extraction in the ECO. The trim found no engine that a
+whole delay buffer would bring nearer, since the far column engines are
+early at SS and late at FF by about the same amount.
+
+.. list-table:: Engines' register arrival from the registers' mean, final layout
+   :header-rows: 1
+
+   * - Engine
+     - Release 1.0, SS
+     - Release 1.0, FF
+     - Attempt C, SS
+     - Attempt C, FF
+   * - e0
+     - +3.5
+     - +8.0
+     - -3.7
+     - -11.4
+   * - e1
+     - +2.4
+     - +15.4
+     - +4.8
+     - +14.6
+   * - e2
+     - +0.8
+     - +14.5
+     - +6.6
+     - +16.4
+   * - e3
+     - +4.2
+     - +17.4
+     - -19.9
+     - +14.2
+   * - e4
+     - +4.3
+     - +17.5
+     - -19.8
+     - +14.3
+   * - e5
+     - -49.0
+     - -12.6
+     - +1.5
+     - -0.2
+   * - e6
+     - +10.5
+     - +34.8
+     - -10.5
+     - +1.6
+   * - e7
+     - +18.5
+     - +38.4
+     - -14.0
+     - +11.5
+   * - spread
+     - 67.5
+     - 51.0
+     - 26.5
+     - 27.8
+
+.. list-table:: Register tree and timing, final layout
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Attempt B
+     - Attempt C
+   * - register skew, SS
+     - 30.5 ps
+     - 47.5 ps
+     - 46.8 ps
+   * - register skew, FF
+     - 32.6 ps
+     - 38.1 ps
+     - 39.3 ps
+   * - register mean latency from clk, SS
+     - 526.5 ps
+     - 599.5 ps
+     - 498.9 ps
+   * - register mean latency from clk, FF
+     - 310.9 ps
+     - 355.4 ps
+     - 296.3 ps
+   * - setup after the ECO, flow's extraction
+     - +11.7 ps
+     - +25.8 ps
+     - +8.0 ps
+   * - hold after the ECO, FF
+     - +6.1 ps
+     - +7.0 ps
+     - +7.3 ps
+
+The release 1.0 column comes from the flow of d1832f0 rebuilt in a clean
+folder, which repeated run 16's clock figures to the last digit.
+
+Register skew
+-------------
+
+The tree builder balances the register tree at SS. Its long branches to
+the merge nodes in ch12, ch34 and the strip carry more wire than the
+branches in the corner, so at FF the far registers came out 35 ps late
+(skew 65 ps at FF on the placement estimate). Buffers every 60 um on the
+tree's long branches (``clock_buffer_distance``) make those branches more
+a matter of cells and brought FF down to 39 ps on the routed layout, but
+the skew at SS rose from about 30 ps to 47 ps. Neither setting holds both
+corners within 40 ps.
+
+Not done
+--------
+
+- The wider width of the trunk's rule (attempt A).
+- The 15 ps window at both corners for e2 at FF (+16.4 ps) and e3 and e4
+  at SS (-19.9 ps). The far column engines reach their pins over about
+  450 um of trunk wire, whose delay does not scale with the cells from SS
+  to FF. A finer step than a BUFx4 at the pin was not tried.
+- Register skew at SS (46.8 ps against 40 ps).
+- The routed trunk was not compared net by net with its global route.
