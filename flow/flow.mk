@@ -78,7 +78,7 @@ $($(1)_DIR)/4_1_global_place.odb: $(call content,$($(1)_DIR)/3_pdn.odb flow/scri
 $($(1)_DIR)/4_2_scan_stitch.odb $($(1)_DIR)/scan_chains.csv &: $(call content,$($(1)_DIR)/4_1_global_place.odb flow/scripts/scan_stitch.tcl)
 	$$(call layout_step,$(1),4_2_scan_stitch,flow/scripts/scan_stitch.tcl)
 
-$($(1)_DIR)/4_place.odb $($(1)_DIR)/4_place.def $($(1)_DIR)/4_place.v &: $(call content,$($(1)_DIR)/4_2_scan_stitch.odb flow/scripts/detail_place.tcl)
+$($(1)_DIR)/4_place.odb $($(1)_DIR)/4_place.def $($(1)_DIR)/4_place.v &: $(call content,$($(1)_DIR)/4_2_scan_stitch.odb flow/scripts/detail_place.tcl flow/scripts/spares.tcl flow/$(1)/config.tcl)
 	$$(call layout_step,$(1),4_place,flow/scripts/detail_place.tcl)
 
 # CTS_ARGS comes from the tool's own make include, for options of its tree
@@ -95,7 +95,7 @@ $($(1)_DIR)/6_2_route.odb $($(1)_DIR)/6_2_route.def &: $(call content,$($(1)_DIR
 $($(1)_DIR)/6_3_eco.odb $($(1)_DIR)/6_3_eco.def &: $(call content,$($(1)_DIR)/6_2_route.odb flow/scripts/eco.tcl)
 	$$(call layout_step,$(1),6_3_eco,flow/scripts/eco.tcl,SS,$$(call fast_env,$(1)))
 
-$($(1)_DIR)/6_final.odb $($(1)_DIR)/6_final.def $($(1)_DIR)/6_final.v $($(1)_DIR)/6_final.spef &: $(call content,$($(1)_DIR)/6_3_eco.odb flow/scripts/final.tcl)
+$($(1)_DIR)/6_final.odb $($(1)_DIR)/6_final.def $($(1)_DIR)/6_final.v $($(1)_DIR)/6_final.spef &: $(call content,$($(1)_DIR)/6_3_eco.odb flow/scripts/final.tcl flow/scripts/spares.tcl flow/$(1)/config.tcl)
 	$$(call layout_step,$(1),6_final,flow/scripts/final.tcl,SS)
 
 $($(1)_DIR)/6_final.gds: $(call content,$($(1)_DIR)/6_final.def flow/scripts/merge_gds.py $($(1)_GDS))

@@ -271,7 +271,8 @@ proc report_corner_slacks {} {
 
 # Once the port delays hang on a register of the tree, the timer lists an
 # input that drives nothing (reg_wdata[31:1], which the register file does
-# not read) as an unconstrained endpoint. Such ports are left out.
+# not read) as an unconstrained endpoint. Such ports are left out, and so
+# are the tied clocks of the spare flops.
 proc check_constraints {} {
   with_output_to_variable text {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
@@ -283,6 +284,10 @@ proc check_constraints {} {
     set bterm [$block findBTerm $name]
     if {$bterm ne "NULL" && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} continue
     if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints} $line]} continue
+    # SPARES: a spare flop's clock is tied low (flow/scripts/spares.tcl), so
+    # it is unclocked by design. Any other unclocked pin is still listed.
+    if {[info exists ::spare_prefix] && [string match ${::spare_prefix}_*/CLK $name]} continue
+    if {[regexp {^Warning: There are [0-9]+ unclocked register/latch pins} $line]} continue
     lappend kept $line
   }
   set text [join $kept \n]

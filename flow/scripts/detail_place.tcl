@@ -6,6 +6,13 @@ set_parasitic_model
 set_layers
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
+
+# SPARES
+# The spare clusters join the placement here, ahead of repair, and are
+# fixed once the level is legal (flow/scripts/spares.tcl).
+source $flow_dir/scripts/spares.tcl
+place_spares
+
 estimate_parasitics -placement
 
 # PORT BUFFERS
@@ -50,6 +57,7 @@ if {$spread_repeaters} {
 # LEGALIZE
 detailed_placement
 optimize_mirroring
+fix_spares   ;# SPARES
 if {[catch {check_placement -verbose -report_file_name $results/4_place_legality.rpt} message]} {
   fail "placement is not legal: $message"
 }

@@ -15,6 +15,11 @@ if {[catch {check_placement -verbose -report_file_name $results/6_final_legality
 check_macros
 check_supplies
 
+# SPARES
+# Every spare of the plan, fixed and tied, after all the stages.
+source $flow_dir/scripts/spares.tcl
+check_spares
+
 # ROUTING CHECK
 drt::check_drc -output_file $results/reports/6_final_drc.rpt
 set file [open $results/reports/6_final_drc.rpt]
