@@ -166,7 +166,39 @@ scan-shift-broken:
 	  echo "the scan shift did not catch the crossed chains"; exit 1; \
 	fi
 
-.PHONY: scan-shift scan-shift-broken final-netlists
+# SCAN PLAN ON BROKEN MAPS
+# The spare flops of the layout stand in no chain (flow/scripts/spares.tcl),
+# and the plan leaves them out, but no other flop. The engine's chain map
+# without the last flop of chain 0 must fail on a flop in no chain, and the
+# map with a spare flop put at the end of the last chain on a spare in a
+# chain.
+SCAN_PLAN_BROKEN := $(SCAN_DIR)/broken/plan
+
+scan-plan-broken:
+	@mkdir -p $(SCAN_PLAN_BROKEN)
+	awk -F, 'NR == FNR { if ($$1 == 0) last = $$2; next } !($$1 == 0 && $$2 == last)' \
+	  $(CHECK_ENGINE)/scan_chains.csv $(CHECK_ENGINE)/scan_chains.csv >$(SCAN_PLAN_BROKEN)/dropped.csv
+	spare=$$(grep -m 1 -oE '^\s*SDFH\w+ spare_\w+_flop ' $(CHECK_ENGINE)/6_final.v | awk '{ print $$2 }'); \
+	awk -F, -v OFS=, -v spare="$$spare" '{ print } NR > 1 { chain = $$1; clock = $$3; length_[$$1]++ } \
+	  END { print chain, length_[chain], clock, spare }' $(CHECK_ENGINE)/scan_chains.csv >$(SCAN_PLAN_BROKEN)/spare.csv
+	@python3 tests/scan/scan_plan.py qrd_engine --netlist $(CHECK_ENGINE)/6_final.v \
+	  --chains $(SCAN_PLAN_BROKEN)/dropped.csv --out $(SCAN_PLAN_BROKEN)/dropped 2>$(SCAN_PLAN_BROKEN)/dropped.log; \
+	status=$$?; cat $(SCAN_PLAN_BROKEN)/dropped.log; \
+	if [ $$status -ne 0 ] && grep -q 'scan flops of .* are in no chain' $(SCAN_PLAN_BROKEN)/dropped.log; then \
+	  echo "the scan plan failed the flop left out of its chain, as it must"; \
+	else \
+	  echo "the scan plan did not catch the flop left out of its chain"; exit 1; \
+	fi
+	@python3 tests/scan/scan_plan.py qrd_engine --netlist $(CHECK_ENGINE)/6_final.v \
+	  --chains $(SCAN_PLAN_BROKEN)/spare.csv --out $(SCAN_PLAN_BROKEN)/spare 2>$(SCAN_PLAN_BROKEN)/spare.log; \
+	status=$$?; cat $(SCAN_PLAN_BROKEN)/spare.log; \
+	if [ $$status -ne 0 ] && grep -q 'spare flops stand in a chain' $(SCAN_PLAN_BROKEN)/spare.log; then \
+	  echo "the scan plan failed the spare flop in a chain, as it must"; \
+	else \
+	  echo "the scan plan did not catch the spare flop in a chain"; exit 1; \
+	fi
+
+.PHONY: scan-shift scan-shift-broken scan-plan-broken final-netlists
 # FOUR-STATE RESET CHECK
 # Every flop and memory starts unknown and the data inputs stay unknown.
 # Both resets are applied and released, and the run fails when a handshake

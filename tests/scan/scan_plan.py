@@ -11,6 +11,8 @@ ENGINE_INSTANCE = re.compile(r"^\s*qrd_engine\s+(\S+)\s*\(", re.M)
 CELL = re.compile(r"^\s*([A-Za-z]\w*)_ASAP7_75t_(R|L|SL)\s", re.M)
 KIT_MODULE = re.compile(r"^module\s+(\w+)_ASAP7_75t_R\s*(?:\(([^)]*)\))?\s*;(.*?)^endmodule", re.M | re.S)
 DIRECTION = re.compile(r"^\s*(input|output|inout)\s+([^;]+);", re.M)
+SCAN_FLOP = re.compile(r"^\s*SDFH\w*\s+(\\\S+|\w+)\s*\(", re.M)
+SPARE_PREFIX = re.compile(r"^\s*set\s+spare_prefix\s+(\S+)", re.M)
 
 
 def fail(message):
@@ -53,6 +55,38 @@ def read_chains(path):
             fail(f"{path}: chain {index} has gaps or repeats in its positions")
         result.append((len(positions), chains[index]["clock"]))
     return result
+
+
+# FLOPS AGAINST CHAINS
+# Every scan flop of a netlist must stand in a chain of its map, but the
+# spare flops, which the layout adds after the chains are stitched, tie low
+# and leave out of every chain (flow/scripts/spares.tcl). They are told
+# apart by the prefix that the level's config.tcl gives its spares.
+def spare_prefix(repository, level):
+    config = repository / "flow" / level / "config.tcl"
+    match = SPARE_PREFIX.search(config.read_text()) if config.is_file() else None
+    return f"{match.group(1)}_" if match else None
+
+
+def chained_instances(path):
+    with path.open(newline="") as stream:
+        return {row["instance"].replace("\\", "") for row in csv.DictReader(stream)}
+
+
+def check_flops(text, netlist, chain_map, prefix):
+    flops = {name[1:] if name.startswith("\\") else name for name in SCAN_FLOP.findall(text)}
+    spares = {name for name in flops if prefix and name.startswith(prefix)}
+    chained = chained_instances(chain_map)
+    spare_in_chain = sorted(spares & chained)
+    if spare_in_chain:
+        fail(f"{chain_map}: spare flops stand in a chain: {', '.join(spare_in_chain[:5])}")
+    missing = sorted(flops - spares - chained)
+    if missing:
+        fail(f"{len(missing)} scan flops of {netlist} are in no chain of {chain_map}: {', '.join(missing[:5])}")
+    unknown = sorted(chained - flops)
+    if unknown:
+        fail(f"{len(unknown)} registers of {chain_map} are no scan flop of {netlist}: {', '.join(unknown[:5])}")
+    return len(spares)
 
 
 # NETLIST
@@ -132,6 +166,7 @@ def main():
 
     text = read_text(netlist, "netlist")
     own = read_chains(chain_map)
+    spares = check_flops(text, netlist, chain_map, spare_prefix(repository, args.level))
     width = scan_width(text, netlist)
     netlists = [netlist]
     texts = [text]
@@ -146,6 +181,8 @@ def main():
             fail(f"{netlist}: engine instances {engines} are not numbered from 0")
         engine_text = read_text(args.engine_netlist, "engine netlist")
         engine_chains = read_chains(args.engine_chains)
+        spares += len(engines) * check_flops(engine_text, args.engine_netlist, args.engine_chains,
+                                             spare_prefix(repository, "qrd_engine"))
         if scan_width(engine_text, args.engine_netlist) != len(engine_chains):
             fail(f"{args.engine_netlist} has scan ports for other than {len(engine_chains)} chains")
         if len(own) != len(engine_chains):
@@ -203,7 +240,8 @@ def main():
     (out / "scan_shift.f").write_text("".join(f"{path.absolute()}\n" for path in files))
 
     print(f"scan plan: {args.level}, {len(chains)} chains of {min(lengths)} to {max(lengths)} registers, "
-          f"{sum(lengths)} in all, {len(masters)} LVT and SLVT cells wrapped, written to {out}")
+          f"{sum(lengths)} in all, {spares} spare flops in none, {len(masters)} LVT and SLVT cells wrapped, "
+          f"written to {out}")
 
 
 if __name__ == "__main__":
