@@ -46,6 +46,7 @@ include tools/tools.mk
 -include flow/checks/checks.mk
 -include flow/handoff/handoff.mk
 -include flow/handoff/bist.mk
+-include flow/handoff/spares.mk
 
 # CI STEPS
 # Flow steps that flow/flow.mk does not define fail, so that CI notices.

@@ -178,6 +178,9 @@ def main():
     checks.append(('chain_map.csv', lambda path: check_csv(
         path, 'chain_map.py', ['level', 'chain', 'clock', 'scan_in', 'scan_out', 'length', 'position', 'instance',
                                'through'])))
+    checks.append(('spare_map.csv', lambda path: check_csv(
+        path, 'spare_map.py', ['level', 'region', 'cluster', 'instance', 'cell', 'x_um', 'y_um', 'orientation',
+                               'state'])))
     checks.append(('budgets.csv', lambda path: check_csv(
         path, 'budgets.py', ['level', 'mode', 'corner', 'ports', 'direction', 'clock', 'check', 'budget_ns',
                              'limit_ns', 'limit_from', 'slack_ns', 'found', 'port_path_ns', 'worst_path'])))

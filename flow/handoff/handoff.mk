@@ -17,7 +17,8 @@ HANDOFF_LEFS     = $(CELL_LEFS) $(SRAM_LEF) $(HANDOFF_ENGINE)/view/qrd_engine.le
 
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
-HANDOFF_VIEWS = $(call handoff_views,qrd_engine) $(call handoff_views,qrd) $(HANDOFF)/chain_map.csv $(HANDOFF)/budgets.csv
+HANDOFF_VIEWS = $(call handoff_views,qrd_engine) $(call handoff_views,qrd) $(HANDOFF)/chain_map.csv $(HANDOFF)/budgets.csv \
+                $(HANDOFF)/spare_map.csv
 
 # LAYOUT SESSIONS
 # $(call handoff_env,LEVEL,CORNER)
@@ -92,6 +93,12 @@ $(HANDOFF)/budgets.csv: handoff-folders
 	  --level signoff/qrd.toml $(HANDOFF_TOP)/6_final.v $(HANDOFF_TOP_SIGNOFF)
 	cp $@ doc/budgets.csv
 
+# SPARE MAP
+# Every spare cell of both levels, held to each level's plan (spares.mk).
+$(HANDOFF)/spare_map.csv: handoff-folders
+	python3 flow/handoff/spare_map.py --level qrd_engine $(HANDOFF_ENGINE) --level qrd $(HANDOFF_TOP) --out $@
+	cp $@ doc/spare_map.csv
+
 # VIEW CHECK
 # Each copied file must be the one that sign-off judged, under the name
 # that signoff/qrd.toml and qrd_engine.toml give it. The netlists stand or
@@ -122,7 +129,8 @@ handoff-broken:
 	@test -s $(HANDOFF)/check.txt || { echo "run make handoff first"; exit 1; }
 	rm -rf $(HANDOFF_BROKEN)
 	mkdir -p $(HANDOFF_BROKEN)
-	cp -al $(HANDOFF)/qrd_engine $(HANDOFF)/qrd $(HANDOFF)/chain_map.csv $(HANDOFF)/budgets.csv $(HANDOFF_BROKEN)/
+	cp -al $(HANDOFF)/qrd_engine $(HANDOFF)/qrd $(HANDOFF)/chain_map.csv $(HANDOFF)/budgets.csv \
+	  $(HANDOFF)/spare_map.csv $(HANDOFF_BROKEN)/
 	rm $(HANDOFF_BROKEN)/qrd_engine/qrd_engine_TT.lib
 	touch $(HANDOFF_BROKEN)/qrd_engine/qrd_engine_TT.lib
 	@python3 flow/handoff/check_views.py $(HANDOFF_BROKEN) \
