@@ -7,12 +7,6 @@ set_layers
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
-# SPARES
-# The spare clusters join the placement here, ahead of repair, and are
-# fixed once the level is legal (flow/scripts/spares.tcl).
-source $flow_dir/scripts/spares.tcl
-place_spares
-
 estimate_parasitics -placement
 
 # PORT BUFFERS
@@ -57,7 +51,13 @@ if {$spread_repeaters} {
 # LEGALIZE
 detailed_placement
 optimize_mirroring
-fix_spares   ;# SPARES
+
+# SPARES
+# The spare clusters go into the free sites of the legal level, with the
+# logic held in place, and are fixed there (flow/scripts/spares.tcl).
+source $flow_dir/scripts/spares.tcl
+place_spares
+
 if {[catch {check_placement -verbose -report_file_name $results/4_place_legality.rpt} message]} {
   fail "placement is not legal: $message"
 }

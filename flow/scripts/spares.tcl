@@ -5,11 +5,16 @@
 # data and scan enable included. Outputs are left open. The settings are in
 # the "# SPARES" block of each level's config.tcl.
 #
-# place_spares runs after global placement and before repair: it puts each
-# cluster side by side in one row at the point of its region's grid, and
-# leaves it PLACED for the legalizer. fix_spares runs once the level is
-# legal and fixes every spare (FIRM), so that the later detailed placements
-# of the tree, the global route and the ECO leave them where they are.
+# place_spares runs once the placed level is repaired and legal: it puts
+# each cluster side by side in one row at the point of its region's grid,
+# and the legalizer moves each spare to the nearest free sites while every
+# other cell is held (LOCKED), so that the spares displace no logic that
+# placement and repair have put. Every spare is then fixed (FIRM), so that
+# the later detailed placements of the tree, the global route and the ECO
+# leave them where they are. A first layout put the spares ahead of repair
+# and let the legalizer move the logic round them; the engine's port
+# timing then shifted by 10 to 15 ps and the top missed setup by 60 ps
+# before its ECO, against +11.6 ps without spares.
 # Every spare but the flop is dont-touch, and so is each tie net, so that
 # repair neither sizes, buffers nor removes them. The flop stays free,
 # since the tree builder stops on a dont-touch flop (ODB-0370); its clock
@@ -278,6 +283,23 @@ proc place_cluster {cluster row x} {
 }
 
 proc place_spares {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  put_spares
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  fix_spares
+}
+
+# Each cluster at the point of its region's grid, PLACED, for the legalizer.
+proc put_spares {} {
   set ::spare_sites {}
   set width [spare_cluster_width]
   set keepouts [spare_keepouts]
@@ -312,7 +334,7 @@ proc spare_insts {} {
   return $found
 }
 
-# Once the level is legal: every spare is fixed, and the report gives how
+# Once the spares are legal: every spare is fixed, and the report gives how
 # far the legalizer moved them from their sites.
 proc fix_spares {} {
   set moved 0
