@@ -9,6 +9,8 @@ import re
 import sys
 
 FLOW_DIR = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(FLOW_DIR, "handoff"))
+import spare_map  # noqa: E402  the plan of the spare cells, from each level's config.tcl
 KIT_LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 
 # TARGETS
@@ -94,11 +96,13 @@ def read_def(path):
         points = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
 
     components = {}
+    status = {}
     for item in statements(text, "COMPONENTS"):
         match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item, re.S)
         if match:
-            name, master, _, x, y, orient = match.groups()
+            name, master, kind, x, y, orient = match.groups()
             components[name] = (master, int(x) / scale, int(y) / scale, orient)
+            status[name] = kind
         else:
             name, master = item.split()[1:3]
             components[name] = (master, None, None, None)
@@ -125,7 +129,8 @@ def read_def(path):
         soft = "+ PARTIAL" in item or "+ SOFT" in item
         for box in re.finditer(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
             blockages.append((kind, soft, *(int(value) / scale for value in box.groups())))
-    return {"die": points, "components": components, "pins": pins, "rows": rows, "blockages": blockages}
+    return {"die": points, "components": components, "status": status, "pins": pins, "rows": rows,
+            "blockages": blockages}
 
 
 def read_obstructions(path, macro):
@@ -223,6 +228,41 @@ def check_chains(config, chains, targets, misses):
     flops = [flop for chain in chains.values() for flop in chain["flops"]]
     if len(flops) != len(set(flops)):
         misses.append("a flop stands in two chains")
+
+
+# SPARES
+# The spare clusters (flow/scripts/spares.tcl) are fixed in the placed level
+# as the plan in config.tcl has them, and no spare stands in a chain. The
+# cell figures give them apart.
+def check_spares(design, layout, chains, sizes, misses, figures):
+    try:
+        plan = spare_map.read_plan(design)
+    except spare_map.Miss as miss:
+        raise Miss(str(miss))
+    prefix = plan["prefix"] + "_"
+    wanted = {f"{prefix}{cluster}_{name}": master for _, cluster in plan["clusters"] for name, master in plan["members"]}
+    cells = {name: component for name, component in layout["components"].items()
+             if not component[0].startswith(("TAPCELL", "FILLER", "fakeram", "qrd_engine"))}
+    spares = {name: component for name, component in cells.items() if name.startswith(prefix)}
+    area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in spares.values())
+    figures["cells"] = f"{len(cells)} placed, taps aside, {len(cells) - len(spares)} without the {len(spares)} spares"
+    figures["spares"] = f"{len(spares)} cells in {len(plan['clusters'])} clusters, {area:.1f} um2"
+    found = {name: component[0] for name, component in spares.items()}
+    missing = sorted(set(wanted) - set(found))
+    if missing:
+        misses.append(f"{len(missing)} spares of the plan are not placed, such as {missing[0]}")
+    unplanned = sorted(set(found) - set(wanted))
+    if unplanned:
+        misses.append(f"{len(unplanned)} placed cells bear the spare prefix and are not in the plan, such as {unplanned[0]}")
+    for name in sorted(set(found) & set(wanted)):
+        if found[name] != wanted[name]:
+            misses.append(f"spare {name} is {found[name]}, the plan has {wanted[name]}")
+    loose = sorted(name for name in spares if layout["status"].get(name) != "FIXED")
+    if loose:
+        misses.append(f"{len(loose)} spares are not fixed, such as {loose[0]}")
+    chained = sorted({flop.replace("\\", "") for chain in chains.values() for flop in chain["flops"]} & set(found))
+    if chained:
+        misses.append(f"spare {chained[0]} stands in a scan chain")
 
 
 def check_engine_view(path, targets, misses):
@@ -386,6 +426,7 @@ def main():
         check_layers(config, layout, targets, misses)
         check_chains(config, chains, targets, misses)
         figures["chains"] = ", ".join(f"{index}:{len(chain['flops'])}" for index, chain in sorted(chains.items()))
+        check_spares(args.design, layout, chains, sizes, misses, figures)
         if args.design == "qrd_engine":
             check_engine(args.design, args.results, layout, sizes, config, misses, figures)
         else:
