@@ -17,6 +17,8 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CHECKS = os.path.join(ROOT, "flow", "checks")
+sys.path.insert(0, os.path.join(ROOT, "flow", "handoff"))
+import spare_map  # noqa: E402  the plan of the spare cells, from each level's config.tcl
 KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 
 # TARGETS
@@ -101,11 +103,14 @@ def read_def(path):
         (x1, y1), (x2, y2) = points
         points = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
     components = {}
+    fixed = set()
     for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", section(text, "COMPONENTS"), re.M):
-        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", match.group(3))
-        location = (int(place.group(1)) / scale, int(place.group(2)) / scale, place.group(3)) if place else None
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", match.group(3))
+        location = (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4)) if place else None
         components[unescape(match.group(1))] = (match.group(2), location)
-    return {"die": points, "components": components}
+        if place and place.group(1) == "FIXED":
+            fixed.add(unescape(match.group(1)))
+    return {"die": points, "components": components, "fixed": fixed}
 
 
 def bounds(points):
@@ -119,6 +124,20 @@ def box(macros, master, location):
     if location[2] in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (location[0], location[1], location[0] + width, location[1] + height)
+
+
+# SPARES
+# The spare cells (flow/scripts/spares.tcl) bear the prefix of their level's
+# plan. Cell counts and shares give them apart.
+def spare_prefix(level):
+    try:
+        return spare_map.read_plan(level)["prefix"] + "_"
+    except spare_map.Miss as miss:
+        raise CannotMeasure(str(miss))
+
+
+def is_spare(name, prefix):
+    return name.startswith(prefix)
 
 
 def known(layout, macros, path):
@@ -175,19 +194,60 @@ def check_channels(top_def, macros):
              all(0 <= space <= CHANNEL_MAX + 1e-6 for _, space in spaces))]
 
 
+# The share is of the cells that the design uses, so the spares, all RVT,
+# stand aside and are counted apart.
 def check_slvt(engine_def, top_def, macros):
     counts = {}
     for level, path in (("qrd_engine", engine_def), ("qrd", top_def)):
         layout = read_def(path)
         known(layout, macros, path)
-        masters = [master for master, _ in layout["components"].values()
-                   if macros[master]["class"] not in PHYSICAL + ("BLOCK",)]
+        prefix = spare_prefix(level)
+        cells = [(name, master) for name, (master, _) in layout["components"].items()
+                 if macros[master]["class"] not in PHYSICAL + ("BLOCK",)]
+        masters = [master for name, master in cells if not is_spare(name, prefix)]
         if not masters:
             raise CannotMeasure(f"no cells in {show(path)}")
-        counts[level] = (sum(master.endswith("_ASAP7_75t_SL") for master in masters), len(masters))
-    counts["overall"] = tuple(counts["qrd"][i] + ENGINES * counts["qrd_engine"][i] for i in (0, 1))
-    return [(f"SLVT share {level}", f"<= {SLVT_MAX:.0f}% of cells", f"{100 * slvt / cells:.1f}% ({slvt} of {cells})",
-             100 * slvt / cells <= SLVT_MAX) for level, (slvt, cells) in counts.items()]
+        counts[level] = (sum(master.endswith("_ASAP7_75t_SL") for master in masters), len(masters),
+                         len(cells) - len(masters))
+    counts["overall"] = tuple(counts["qrd"][i] + ENGINES * counts["qrd_engine"][i] for i in (0, 1, 2))
+    return [(f"SLVT share {level}", f"<= {SLVT_MAX:.0f}% of cells",
+             f"{100 * slvt / cells:.1f}% ({slvt} of {cells}, {spares} spares aside)",
+             100 * slvt / cells <= SLVT_MAX) for level, (slvt, cells, spares) in counts.items()]
+
+
+# Each level carries the spares of its plan, every one fixed. The figure
+# gives the level's placed cells with and without them.
+def check_spares(layouts, macros):
+    results = []
+    for level, path in layouts.items():
+        layout = read_def(path)
+        known(layout, macros, path)
+        try:
+            plan = spare_map.read_plan(level)
+        except spare_map.Miss as miss:
+            raise CannotMeasure(str(miss))
+        prefix = plan["prefix"] + "_"
+        tie = dict(plan["members"])[plan["tie"]]
+        cells = {name: (master, location) for name, (master, location) in layout["components"].items()
+                 if macros[master]["class"] not in PHYSICAL + ("BLOCK",)}
+        spares = {name: entry for name, entry in cells.items() if is_spare(name, prefix)}
+        ties = sum(master == tie for master, _ in spares.values())
+        wanted = {f"{prefix}{cluster}_{name}": master for _, cluster in plan["clusters"]
+                  for name, master in plan["members"]}
+        found = {name: master for name, (master, _) in spares.items()}
+        loose = [name for name in spares if name not in layout["fixed"]]
+        met = found == wanted and not loose
+        text = (f"{len(spares) - ties} spare cells and {ties} ties in {len(plan['clusters'])} clusters, "
+                f"{100 * len(spares) / len(cells):.1f}% of {len(cells)} placed cells, {len(cells) - len(spares)} "
+                f"without them")
+        if found != wanted:
+            text += f"; {len(set(wanted) - set(found))} missing, {len(set(found) - set(wanted))} unplanned, " \
+                    f"{sum(found[name] != master for name, master in wanted.items() if name in found)} of another cell"
+        if loose:
+            text += f"; {len(loose)} not fixed, such as {loose[0]}"
+        results.append((f"spares {level}", f"{len(plan['clusters'])} clusters of {len(plan['members']) - 1} cells and a tie, fixed",
+                        text, met))
+    return results
 
 
 # The flat timing run must have timed these very layouts.
@@ -339,6 +399,7 @@ def main():
                                  os.path.join(ROOT, args.stamps))),
         ("IR drop", IR_LIMIT,
          lambda m: check_ir(os.path.join(ROOT, args.signoff), layouts)),
+        ("spares", "the plan of each level's config.tcl, fixed", lambda m: check_spares(layouts, m)),  # SPARES
     ]
     counts = collections.Counter()
     try:
