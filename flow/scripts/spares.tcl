@@ -12,9 +12,12 @@
 # placement and repair have put. Every spare is then fixed (FIRM), so that
 # the later detailed placements of the tree, the global route and the ECO
 # leave them where they are. A first layout put the spares ahead of repair
-# and let the legalizer move the logic round them; the engine's port
-# timing then shifted by 10 to 15 ps and the top missed setup by 60 ps
-# before its ECO, against +11.6 ps without spares.
+# and let the legalizer move the logic round them, which changed the
+# engine's port timing by 10 to 15 ps. Held this way, the engine's placed
+# logic is cell for cell that of the layout without spares. The top's
+# later stages still differ (its tree builder answers even a small change
+# of free sites), and both ways the top missed setup before its ECO (by
+# 60.2 ps, then by 116.5 ps), against +11.6 ps without spares in run 16.
 # Every spare but the flop is dont-touch, and so is each tie net, so that
 # repair neither sizes, buffers nor removes them. The flop stays free,
 # since the tree builder stops on a dont-touch flop (ODB-0370); its clock
