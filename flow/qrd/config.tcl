@@ -107,17 +107,10 @@ set route_hold_modes {}   ;# hold waits for the routed ECO
 set hold_margin   5      ;# ps
 
 # SPARES
-# Clusters of spare cells for metal-only changes, placed by
-# flow/scripts/spares.tcl after global placement, legalized and then fixed.
-# Each cluster has one cell of each name below and one tie cell that holds
-# every input of the cluster low. Instances are named
-# <spare_prefix>_<cluster>_<name>. A region is {columns rows} of clusters
-# over an area that the script finds by query from the engines and the core:
-# corner is the logic under the strip west of the notch, strip the bus strip
-# above the short arm's engines, gap the channel between the corner and the
-# lowest column engine, and chAB the channel between column engines eA and eB.
+# A region is {columns rows} of clusters, over an area that the spare
+# script finds by query. gap and chAB are the column's channels.
 set spare_prefix  spare
 set spare_cells   {nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R inv INVx2_ASAP7_75t_R buf BUFx12f_ASAP7_75t_R flop SDFHx1_ASAP7_75t_R}
 set spare_tie     {tie TIELOx1_ASAP7_75t_R}
-set spare_regions {corner {4 4} strip {8 2} gap {4 1} ch01 {5 1} ch12 {5 1} ch23 {5 1} ch34 {5 1}}
+set spare_regions {corner {5 3} strip {5 3} gap {5 1} ch01 {5 1} ch12 {5 1} ch23 {5 1} ch34 {5 1}}
 set spare_halo    2.0    ;# um kept clear around the engines

@@ -56,13 +56,8 @@ set route_hold_modes {func bist shift}
 set hold_margin   10     ;# ps, flat timing reads 4 to 6 ps worse than the block alone
 
 # SPARES
-# Clusters of spare cells for metal-only changes, placed by
-# flow/scripts/spares.tcl after global placement, legalized and then fixed.
-# Each cluster has one cell of each name below and one tie cell that holds
-# every input of the cluster low. Instances are named
-# <spare_prefix>_<cluster>_<name>. A region is {columns rows} of clusters
-# over an area that the script finds by query: core is the standard-cell
-# area of the whole core, off the SRAMs and spare_halo um around them.
+# A region is {columns rows} of clusters, over an area that the spare
+# script finds by query; core is the standard-cell area off the SRAMs.
 set spare_prefix  spare
 set spare_cells   {nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R inv INVx2_ASAP7_75t_R buf BUFx12f_ASAP7_75t_R flop SDFHx1_ASAP7_75t_R}
 set spare_tie     {tie TIELOx1_ASAP7_75t_R}

@@ -1,33 +1,9 @@
 # SPARE CELLS
-# Clusters of spare cells for metal-only changes. Each cluster holds one
-# cell of each entry of spare_cells and one tie cell (spare_tie) whose
-# output holds every input of the cluster low, the flop's clock, data, scan
-# data and scan enable included. Outputs are left open. The settings are in
-# the "# SPARES" block of each level's config.tcl.
-#
-# place_spares runs once the placed level is repaired and legal: it puts
-# each cluster side by side in one row at the point of its region's grid,
-# and the legalizer moves each spare to the nearest free sites while every
-# other cell is held (LOCKED), so that the spares displace no logic that
-# placement and repair have put. Every spare is then fixed (FIRM), so that
-# the later detailed placements of the tree, the global route and the ECO
-# leave them where they are. A first layout put the spares ahead of repair
-# and let the legalizer move the logic round them, which changed the
-# engine's port timing by 10 to 15 ps. Held this way, the engine's placed
-# logic is cell for cell that of the layout without spares. The top's
-# later stages still differ (its tree builder answers even a small change
-# of free sites), and both ways the top missed setup before its ECO (by
-# 60.2 ps, then by 116.5 ps), against +11.6 ps without spares in run 16.
-# Every spare but the flop is dont-touch, and so is each tie net, so that
-# repair neither sizes, buffers nor removes them. The flop stays free,
-# since the tree builder stops on a dont-touch flop (ODB-0370); its clock
-# is tied, so it is no sink of the tree, and it is in no scan chain, since
-# the chains are stitched before it exists. check_spares, at the end of the
-# flow, holds the final layout to the plan.
-#
-# Instances are named <spare_prefix>_<cluster>_<name>, a tie net
-# <spare_prefix>_<cluster>_tie_net, and a cluster <region>_<row><column>,
-# so that checks and counts can tell the spares apart by name.
+# The clusters go into the free sites of the legal level while every other
+# cell is held, so that they displace no logic that placement and repair
+# put. Placed ahead of repair, they moved the engine's port timing by 10 to
+# 15 ps. They are then fixed, and every spare but the flop is dont-touch;
+# the flop stays free, because the tree builder stops on a dont-touch flop.
 
 # Instances of a cluster, in the order in which they stand in their row:
 # the tie cell in the middle, so that its net is short both ways.
