@@ -93,3 +93,29 @@ targets-broken: $(LATENCY_LOG)
 	fi
 
 .PHONY: flat-timing targets checks-snapshot flat-timing-broken targets-broken ir-picture
+
+# CELLS BY CLASS
+# The top's cells by the step that put them in, from the DEF of CELL_STAGE
+# and those of the stages before it.
+CELL_STAGE ?= 4_place
+CELL_CLASS_LEFS = $(CELL_LEFS) $(qrd_MACRO_LEFS)
+
+cell-classes:
+	python3 flow/checks/cell_classes.py $(CHECK_TOP) --stage $(CELL_STAGE) --lef $(CELL_CLASS_LEFS)
+
+# A copy of the placed DEF without its taps, which the COMPONENTS count still
+# declares, must not be counted.
+cell-classes-broken:
+	rm -rf $(BROKEN)/cells
+	mkdir -p $(BROKEN)/cells
+	sed '/^COMPONENTS/,/^END COMPONENTS/{/ TAPCELL_ASAP7_75t_R /d}' $(CHECK_TOP)/4_place.def >$(BROKEN)/cells/4_place.def
+	@python3 flow/checks/cell_classes.py $(CHECK_TOP) --def $(BROKEN)/cells/4_place.def \
+	  --lef $(CELL_CLASS_LEFS) >$(BROKEN)/cells/count.txt; \
+	status=$$?; cat $(BROKEN)/cells/count.txt; \
+	if [ $$status -eq 1 ] && grep -q 'cannot count: .* components read, .* declared' $(BROKEN)/cells/count.txt; then \
+	  echo "the cell count refused the DEF without its taps, as it must"; \
+	else \
+	  echo "the cell count took the DEF without its taps"; exit 1; \
+	fi
+
+.PHONY: cell-classes cell-classes-broken
