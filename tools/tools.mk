@@ -13,6 +13,9 @@ PNR   := $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit
 SIM   := $(SIM_EXE) sim --threads $(THREADS)
 EQUIV := $(EQUIV_EXE)
 
+# Settings of the router's own, which the top's placement sources.
+qrd_LAYOUT_HOOK := tools/layout_hook_qrd.tcl
+
 # LIBRARIES
 # Slow corner, LVT and RVT only. SLVT stays out of synthesis so that only
 # timing repair in layout can add it.

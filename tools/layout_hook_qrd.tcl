@@ -1,0 +1,6 @@
+# The router's repair buffers the inputs of hardened blocks, the wires over
+# them and the resets against crosstalk, which neither the libraries' limits
+# nor sign-off ask for. At the top most of these buffers fell on the station
+# nets between the engines. The setting is kept in the database, so the
+# later stages keep it.
+set_signoff_parts -noise_cures 0
