@@ -47,7 +47,10 @@ layout_env = DESIGN=$(1) RESULTS=$($(1)_DIR) FLOW_DIR=flow PLATFORM_DIR=$(PLATFO
   DONT_USE='$(LAYOUT_DONT_USE)'
 
 # From the clock tree on, the stages also read the fast corner for hold.
-fast_env = FAST_LIBS='$(strip $(call $(1)_LIBS,FF))'
+fast_env = FAST_LIBS='$(strip $(call $(1)_LIBS,FF))' $(call hook_env,$(1))
+
+# Settings of the router's own apply from placement on.
+hook_env = LAYOUT_HOOK='$($(1)_LAYOUT_HOOK)'
 
 # $(call layout_step,DESIGN,STEP,SCRIPT,CORNER,MORE ENV)
 define layout_step
@@ -78,8 +81,8 @@ $($(1)_DIR)/4_1_global_place.odb: $(call content,$($(1)_DIR)/3_pdn.odb flow/scri
 $($(1)_DIR)/4_2_scan_stitch.odb $($(1)_DIR)/scan_chains.csv &: $(call content,$($(1)_DIR)/4_1_global_place.odb flow/scripts/scan_stitch.tcl)
 	$$(call layout_step,$(1),4_2_scan_stitch,flow/scripts/scan_stitch.tcl)
 
-$($(1)_DIR)/4_place.odb $($(1)_DIR)/4_place.def $($(1)_DIR)/4_place.v &: $(call content,$($(1)_DIR)/4_2_scan_stitch.odb flow/scripts/detail_place.tcl)
-	$$(call layout_step,$(1),4_place,flow/scripts/detail_place.tcl)
+$($(1)_DIR)/4_place.odb $($(1)_DIR)/4_place.def $($(1)_DIR)/4_place.v &: $(call content,$($(1)_DIR)/4_2_scan_stitch.odb flow/scripts/detail_place.tcl flow/scripts/stations.tcl flow/$(1)/config.tcl $($(1)_LAYOUT_HOOK))
+	$$(call layout_step,$(1),4_place,flow/scripts/detail_place.tcl,SS,$$(call hook_env,$(1)))
 
 # CTS_ARGS comes from the tool's own make include, for options of its tree
 # builder that OpenROAD lacks.

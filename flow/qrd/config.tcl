@@ -59,13 +59,24 @@ set scan_band        10.0   ;# um, width of one pass of a chain
 set port_buffer   BUFx4_ASAP7_75t_R
 set held_inputs   {scan_en scan_mode}
 set max_fanout    32
-set max_wire_length 100  ;# um between repeaters, under an engine and a channel
+set max_wire_length 230  ;# um, above the station spacing
 set setup_margin  20     ;# ps
 set slew_aim      288    ;# ps, 90% of the library's 320 ps at SS
 set cap_margin    10     ;# percent under the library's limits
 set repair_modes  {bist}
 set spread_repeaters 1   ;# in lanes across the column
 set lane_margin   1.0    ;# um
+
+# STATIONS
+set stations        1
+set station_buffer  BUFx8_ASAP7_75t_L
+set station_column_zones {gap ch01 ch12 ch23 ch34}
+set station_broadcast_pins {anc_start anc_slot* anc_addr* anc_data* vec_data* vec_index* vec_weight*
+  vec_tone* vec_symbol* vec_slot* vec_newest_valid vec_newest_slot*}
+set station_engine_pins {anc_valid anc_ready vec_valid vec_ready}
+set station_nodes   {u_gather.u_p34 {ch23 ch12 ch01 gap} u_gather.u_p12 {ch01 gap} u_gather.u_p5 {a5}}
+set station_reach   60    ;# um, loads nearer the driver stay off the stations
+set station_ready_fanout 16
 
 # ECO
 set eco_setup_margin 20  ;# ps

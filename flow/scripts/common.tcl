@@ -39,6 +39,16 @@ proc load_netlist {netlist} {
 proc load_stage {stage} {
   read_libraries
   read_db $::results/$stage.odb
+  apply_tool_settings
+}
+
+# TOOL SETTINGS
+# Settings of the router's own come from a file in tools/, which make names
+# for the stages from placement on.
+proc apply_tool_settings {} {
+  if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+    uplevel #0 [list source $::env(LAYOUT_HOOK)]
+  }
 }
 
 proc save_stage {stage args} {
@@ -385,7 +395,14 @@ proc touches_block {inst} {
 }
 
 proc is_repeater {inst} {
-  expr {[string match BUF* [[$inst getMaster] getName]] && ![touches_block $inst]}
+  expr {[string match BUF* [[$inst getMaster] getName]] && ![touches_block $inst] && ![is_station $inst]}
+}
+
+# STATIONS
+# The repeater stations of the long buses stand in lanes of their own from
+# placement on, which the lanes here must not move.
+proc is_station {inst} {
+  string match station_* [$inst getName]
 }
 
 proc driver_inst {inst} {

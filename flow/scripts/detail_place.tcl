@@ -21,6 +21,12 @@ foreach port [get_ports $held_inputs] {
   }
 }
 
+# STATIONS
+if {[info exists stations] && $stations} {
+  source $::env(FLOW_DIR)/scripts/stations.tcl
+  estimate_parasitics -placement
+}
+
 # REPAIR
 # The fanout bound gives scan_en, the resets and the enables a buffer tree.
 set_max_fanout $max_fanout [current_design]
