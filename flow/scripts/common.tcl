@@ -44,7 +44,9 @@ proc load_stage {stage} {
 
 # TOOL SETTINGS
 # Settings of the router's own come from a file in tools/, which make names
-# for the stages from placement on.
+# for the stages from placement on. hold_repair_options holds extra options
+# of the hold repairs.
+set hold_repair_options {}
 proc apply_tool_settings {} {
   if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
     uplevel #0 [list source $::env(LAYOUT_HOOK)]

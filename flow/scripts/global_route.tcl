@@ -36,7 +36,7 @@ foreach mode $setup_modes {
 foreach mode $route_hold_modes {
   set ::SIGNOFF_MODE $mode
   read_constraints
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
 }
 unset ::SIGNOFF_MODE
 read_constraints
