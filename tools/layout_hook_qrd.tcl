@@ -4,3 +4,8 @@
 # nets between the engines. The setting is kept in the database, so the
 # later stages keep it.
 set_signoff_parts -noise_cures 0
+
+# Hold repair pads ends that already meet the margin, against coupling and
+# variation that sign-off does not time. Only the ends that miss the margin
+# are repaired.
+set hold_repair_options {-hold_missed_only}
