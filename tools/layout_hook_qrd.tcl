@@ -9,3 +9,7 @@ set_signoff_parts -noise_cures 0
 # variation that sign-off does not time. Only the ends that miss the margin
 # are repaired.
 set hold_repair_options {-hold_missed_only}
+
+# Placement's setup repair took out the only buffer behind some inputs,
+# which sign-off's electrical check fails. Every port keeps its own.
+set_opt_config -keep_port_buffers 1
