@@ -572,18 +572,15 @@ The tree is built first, with the engines' pins off the net, and the
 trunk is added after it, so the tree builder never sees the trunk. The
 trunk's cells are kept from repair (dont-touch).
 
-The trunk runs on the kit's wide M6 and M7 wire (0.160 um, 0.072 um
-apart), the only legal width between the plain 0.032 um and 0.288 um.
-It has a fifth of the resistance of a plain wire, so the trunk's delay
-is mostly that of its cells and follows them from SS to FF, as the
-engines' own trees do. With plain wires the engines balanced at SS would
-spread by about 50 ps at FF, since the far engines' share of wire delay
-does not shrink with the cells. The branches keep the plain width at
-twice the spacing. Both routers keep the trunk to M6 and M7 and route it
-before the signal nets, so that the balance set on the global route is
-still there after detailed routing. A clock wire on another layer than
-the one the balance read changes its arrival by tens of picoseconds,
-since M4 has 1.7 times the resistance of M6.
+The trunk and the branches keep the plain wire width at twice the
+spacing. The kit's wide wire (0.160 um, the only legal width between the
+plain 0.032 um and 0.288 um) would have made the trunk's delay mostly that
+of its cells, so that it follows them from SS to FF as the engines' own
+trees do, but global routing found no room for it on M7 over the column
+and led it round on M4 and M5 at three times the length. Both routers
+keep the trunk to M6 and M7 and route it before the signal nets. A clock
+wire on another layer than the one the balance read changes its arrival
+by tens of picoseconds, since M4 has 1.7 times the resistance of M6.
 
 The aim for an engine is the mean clock arrival at the top's registers.
 A late engine gains setup on the long buses into it and hold on the
@@ -593,18 +590,22 @@ register arrival is the arrival at its clk pin plus its view's insertion
 delay, and it must lie within 15 ps of the aim at SS and at FF. The
 top's register skew must be at most 40 ps at both corners. The balance
 adds delay buffers at early engines and lengthens the root chain while
-any engine is late, on the placement estimate and again on the global
-route, at SS. FF and the routed and extracted layout are checked against
-the same window. These figures are read on the final layout with the
+any engine is late, on the placement estimate and on the mean of the SS
+and FF offsets, since a far engine's share of trunk wire makes it later
+at FF than at SS. The global route's estimate read the strip's trunk
+about 100 ps slower than the router laid it, so it is only reported
+there. On the routed and extracted layout each engine outside the window
+gets the count of delay buffers that brings the worse of its corners
+nearest the aim. These figures are read on the final layout with the
 same extraction as sign-off's.
 
 Repeater stations
 -----------------
 
 The long buses of the top run beside the clock trunk and get their
-repeaters at the same places. A station is a row of buffers (BUFx4), one
-per bit, spread across the channel or the strip so that each bit keeps a
-straight track. The stations are placed by script before timing repair,
+repeaters in the same channels. A station is a row of buffers (BUFx8,
+LVT), one per bit, spread across the channel or the strip so that each
+bit keeps a straight track. The stations are placed by script before timing repair,
 which then only sizes them and repairs what the plan leaves. Bits that
 run back to the corner (ready, BIST flags) get stations at the same
 places.
@@ -621,49 +622,53 @@ places.
      - 141
      - corner to e4 and to e7
      - 440 um up, 445 um east
-     - gap, ch12, ch34; above e5, e6, e7
+     - every column channel; above e5, e6, e7
    * - vector bus (vec_*)
      - 176
      - corner to e4 and to e7
      - 440 um up, 445 um east
-     - gap, ch12, ch34; above e5, e6, e7
+     - every column channel; above e5, e6, e7
    * - BIST command (bist_*) and the engines' reset copy
      - 15
      - corner to e4 and to e7
      - 440 um up, 445 um east
-     - gap, ch12, ch34; above e5, e6, e7
+     - none yet, left to repair, which buffers them as before
    * - P34 to the final stage
      - 417
      - ch34 to the inner corner
      - 440 um
-     - at P34's output, ch12, gap
+     - ch23, ch12, ch01, gap
    * - P12 to the final stage
      - 417
      - ch12 to the inner corner
      - 230 um
-     - at P12's output, gap
+     - ch01, gap
    * - P67 to P5, P5 to the final stage
      - 417 each
      - along the strip
      - 150 um, 200 um
-     - at each node's output, one above e5 on P5's output
+     - one above e5 on P5's output
 
-A station also stands at each merge node's output, because a node's
-flop driving 212 um of M7 would reach about 510 ps of slew. The strip is
-35 um high and has 546 M6 tracks, fewer than the 734 bits at its west
-end, so its buses run on M4 and M6.
+The node registers (SDFHx1) cannot drive the 106 um to their first
+station, and repair puts a buffer behind them. The strip is 35 um high
+and has 546 M6 tracks, fewer than the 734 bits at its west end, so its
+buses run on M4 and M6.
 
-The spacing follows from the slew margin. A BUFx4 at SS driving 212 um of
-M7 (2.7 kohm, 31 fF) gives 153 ps of slew at the far end, against the
-repair's aim of 288 ps, and 114 ps of delay, cell and wire, a station
-(a static timing run on an ideal distributed wire). In a chain, where
-each station sees the last one's slew, a station takes about 160 ps, so
-a bit from the corner to e4 or e7 takes about 500 ps with its source
-flop, inside the 600 ps that the engine's budget leaves outside it but
-with little to spare. These paths are therefore judged in flat timing at
-the implementation margin. Repair's length limit is set to 230 um, above
-the station spacing, so that repair adds no repeaters of its own on a
-planned bus.
+The spacing follows from repair's wire estimate, which takes signal
+wires as the mean of M4 to M7: about 3.4 kohm and 36 fF for 212 um, where
+M7 alone has 2.7 kohm and 31 fF. With stations only in the gap, ch12 and
+ch34, repair put a buffer into nearly every channel between them, so the
+stations stand in every column channel, 106 um apart, and each bit keeps
+its lane through them. A BUFx8 there keeps the far-end slew well under
+the repair's aim of 288 ps (a BUFx4 over twice the distance reached
+153 ps in a static timing run on an ideal distributed wire), and timing
+repair added about 3,200 buffers behind BUFx4 stations against 80 behind
+BUFx8 ones. The bits from the corner to e4 and e7 have little to spare
+inside the 600 ps that the engine's budget leaves outside it, so these
+paths are judged in flat timing at the implementation margin. Repair's
+length limit is set to 230 um, above the station spacing. The stations
+are dont-touch: freed for sizing, repair made most of them BUFx2 and
+BUFx3 and put in as many buffers as before.
 
 The goal is at most 45,000 cells in the placed top, taps included and
 spares aside. It follows from the cells that the layout must add:
@@ -678,11 +683,11 @@ spares aside. It follows from the cells that the layout must add:
    * - taps
      - 5,577
    * - stations
-     - about 4,000
+     - about 5,600
    * - clock tree and trunk
      - about 400
    * - timing, slew and hold repair
-     - at most 12,700
+     - at most 11,000
 
 The layout's record counts the top's inserted cells by these classes
 before and after the plan.
