@@ -261,7 +261,10 @@ Open and unchecked
   been run end to end by make. The sign-off command ran only slack and
   electrical, on run 17f, and not on run 17h, whose port buffers were
   checked only in its DEF.
-- Run 17h was stopped in detailed routing, so its final cell count, slew
-  and ECO figures are not known. The final figures above are run 17f's.
+- Run 17h, with every committed setting, ends with 45,093 cells, 93 over
+  the goal, with setup +28.4 ps, hold +5.1 ps and no pin over slew or
+  capacitance after the ECO (flow's extraction). Its scan_in[63] still
+  drives an inverter in the final DEF, which sign-off's port check may
+  fail. The table above is run 17f's.
 - The spare cells were not in any of these runs, and the table counts
   none.
