@@ -16,7 +16,7 @@ PORT_BUFFER = re.compile(r"^(input|output)\d+$|^(scan_en|scan_mode)_buffer\d*$")
 DESIGN_REPAIR = re.compile(r"^(max_length|load_slew|max_cap|fanout|wire)(\d+)$")
 TIMING_REPAIR = re.compile(r"^(rebuffer|split|remap|clone|gate_clone|buffer)(\d+)$")
 HOLD = re.compile(r"^hold\d+$")
-CLOCK = re.compile(r"^(clkbuf|clkload|clkinv|delaybuf)|clock_delay|_clock_buffer$")
+CLOCK = re.compile(r"^(clkbuf|clkload|clkinv|delaybuf|clock_root$|clock_(column|arm|branch)_)|clock_delay|_clock_buffer$")
 STATION = re.compile(r"^station_")
 SPARE = re.compile(r"spare", re.IGNORECASE)
 NUMBERED = re.compile(r"^[a-z_]+?(\d+)$")
@@ -35,7 +35,7 @@ CLASSES = (
     ("design", "repair_design buffers"),
     ("timing", "timing repair buffers and rebuilt gates"),
     ("hold", "hold buffers"),
-    ("clock", "clock tree buffers and delay chain"),
+    ("clock", "clock tree, trunk and delay buffers"),
     ("eco", "ECO slew buffers and stations"),
 )
 ORIGINS = ("merge node", "final stage", "engine", "port", "register", "logic", "clock", "gate", "none")
