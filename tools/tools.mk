@@ -18,6 +18,7 @@ EQUIV := $(EQUIV_EXE)
 
 # Settings of the router's own, which the top's placement sources.
 qrd_LAYOUT_HOOK := tools/layout_hook_qrd.tcl
+qrd_engine_LAYOUT_HOOK := tools/layout_hook_qrd_engine.tcl
 
 # LIBRARIES
 # Slow corner, LVT and RVT only. SLVT stays out of synthesis so that only
