@@ -51,6 +51,29 @@ proc electrical_violations {} {
   regexp -all -line {VIOLATED} [electrical_report]
 }
 
+# Loads that are lane repeaters, stations or hold buffers kept by repair
+# are dont-touch, which insert_buffer would refuse, so they are freed around
+# the insertion. A net that still takes no buffer is reported and left.
+proc buffer_loads {master loads x y} {
+  set held {}
+  foreach load $loads {
+    set load_inst [sta::sta_to_db_inst [$load instance]]
+    if {[$load_inst isDoNotTouch]} {
+      $load_inst setDoNotTouch 0
+      lappend held $load_inst
+    }
+  }
+  set failed [catch {insert_buffer -buffer_cell $master -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]} message]
+  foreach load_inst $held {
+    $load_inst setDoNotTouch 1
+  }
+  if {$failed} {
+    puts "no buffer for [llength $loads] loads: $message"
+  }
+  expr {!$failed}
+}
+
 # The driver of every net with a pin over the slew or capacitance limit
 # becomes the strongest buffer of its threshold, and a gate gets such a
 # buffer behind it. A net whose driver is that buffer already spans more
@@ -119,25 +142,10 @@ proc strengthen_drivers {} {
       }
       set station_x [expr {min(($x + $far_x) / 2, $column_width - [ord::microns_to_dbu 1.0])}]
 
-      # Loads that are lane repeaters are dont-touch, which insert_buffer
-      # would refuse, so they are freed around the insertion.
-      set held {}
-      foreach load $loads {
-        set load_inst [sta::sta_to_db_inst [$load instance]]
-        if {[$load_inst isDoNotTouch]} {
-          $load_inst setDoNotTouch 0
-          lappend held $load_inst
-        }
+      if {[buffer_loads $strong $loads $station_x $best]} {
+        incr stations
       }
-      insert_buffer -buffer_cell $strong -load_pins $loads \
-        -location [list [ord::dbu_to_microns $station_x] [ord::dbu_to_microns $best]]
-      foreach load_inst $held {
-        $load_inst setDoNotTouch 1
-      }
-      incr stations
-    } else {
-      insert_buffer -buffer_cell $strong -load_pins $loads \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    } elseif {[buffer_loads $strong $loads $x $y]} {
       incr count
     }
   }
