@@ -543,5 +543,41 @@ if {$violations != 0} {
   }
 }
 
+# SECOND ROUND
+# A buffer that the ECO puts in has no wire until it is routed, so a second
+# pass on the same extraction reads its net as met. Pins still over the aim
+# on the new extraction get one more round. In the first release run two
+# pins were left at 324 and 329 ps at sign-off.
+if {$violations == -1 && [electrical_violations]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  global_route -start_incremental
+  strengthen_drivers
+  set kept {}
+  foreach {name master} $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  connect_supplies
+  global_route -end_incremental
+  detailed_route -output_drc $results/reports/6_3_route_drc.rpt \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+  time_layout $results/parasitics/6_3_eco.spef
+  lassign [worst_slacks [concat $setup_modes $hold_modes]] setup hold
+  puts [format "after the second round: setup %.1f ps, hold %.1f ps, %d pins over slew or capacitance, %d router violations" \
+    $setup $hold [electrical_violations] [router_violations]]
+}
+
 check_supplies
 save_stage 6_3_eco
