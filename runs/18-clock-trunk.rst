@@ -127,6 +127,44 @@ early at SS and late at FF by about the same amount.
 The release 1.0 column comes from the flow of d1832f0 rebuilt in a clean
 folder, which repeated run 16's clock figures to the last digit.
 
+With the stations and the spares
+--------------------------------
+
+The same trunk was then built with the bus stations of run 17 and the
+spare clusters (commit 12499b9), and twice more with one change each.
+Figures are from the ECO's log and the clock report of each final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Engines from the mean, SS
+     - Engines from the mean, FF
+     - Register skew, SS and FF
+     - Setup, hold after the ECO
+   * - D: attempt C with stations and spares
+     - -6.0 to +11.5 ps
+     - -7.0 to +26.6 ps
+     - 64.0 ps, 43.8 ps
+     - +53.0 ps, +5.2 ps
+   * - E: D with a station in every column channel
+     - -15.8 to +17.5 ps
+     - -12.2 to +27.0 ps
+     - 63.1 ps, 42.2 ps
+     - +46.9 ps, +5.1 ps
+   * - F: D without the buffers every 60 um
+     - not reached
+     - not reached
+     - 30.6 ps, 46.7 ps on the placement estimate
+     - not reached
+
+In D and E, e3 and e4 are the latest engines and carry no delay buffer at
+their pins, so the trim in the ECO could only add delay, and the root
+chain, which would delay every register, is not changed on the routed
+layout. E moved them later still. F's detailed routing had 1,527
+violations left after 18 minutes, where D's had finished in 4, and was
+stopped. The flow keeps D, which the release run rebuilds.
+
 Register skew
 -------------
 
@@ -143,9 +181,11 @@ Not done
 --------
 
 - The wider width of the trunk's rule (attempt A).
-- The 15 ps window at both corners for e2 at FF (+16.4 ps) and e3 and e4
-  at SS (-19.9 ps). The far column engines reach their pins over about
-  450 um of trunk wire, whose delay does not scale with the cells from SS
-  to FF. A finer step than a BUFx4 at the pin was not tried.
-- Register skew at SS (46.8 ps against 40 ps).
+- The 15 ps window at both corners. In D, e3 and e4 are +26.6 ps at FF
+  and e7 +18.0 ps at FF. The far column engines reach their pins over
+  about 450 um of trunk wire, whose delay does not scale with the cells
+  from SS to FF. A finer step than a BUFx4 at the pin, and a longer root
+  chain on the routed layout, were not tried.
+- Register skew at SS (64.0 ps in D against 40 ps). With the stations in,
+  the tree's buffers every 60 um cost more skew at SS than before them.
 - The routed trunk was not compared net by net with its global route.
