@@ -136,8 +136,13 @@ proc strengthen_drivers {} {
       }
       if {$best eq ""} {
         # No channel lies between the ends, yet the router led the wire
-        # round the engines: stations go along that wire.
-        incr stations [route_stations $net $strong $loads]
+        # round the engines: stations go along that wire. A net of several
+        # loads gets a station half-way to its far loads instead.
+        set placed [route_stations $net $strong $loads]
+        if {!$placed && [llength $loads] > 1} {
+          set placed [split_far_loads $net $strong $loads $x $y]
+        }
+        incr stations $placed
         continue
       }
       set station_x [expr {min(($x + $far_x) / 2, $column_width - [ord::microns_to_dbu 1.0])}]
@@ -151,6 +156,78 @@ proc strengthen_drivers {} {
   }
   puts "strengthened the drivers of $count nets over the slew or capacitance limit, and put $stations repeater stations in the channels"
   expr {$count + $stations}
+}
+
+# A strongest buffer whose loads lie near it but for a few far ones (in
+# release run 19c, a scan-enable net in the corner: nine loads within 60 um
+# and one 150 um away, at 323.5 ps at sign-off) hands the far loads, those
+# beyond half the farthest load's distance, to a station of the same buffer
+# half-way between it and their centre, so that each half of the long wire
+# has its own driver. Where half-way lies in an engine, the station stands
+# at a corner of the L from the driver to the far loads. Returns the number
+# of stations put in.
+proc split_far_loads {net strong loads x y} {
+  set points {}
+  set reach 0
+  foreach load $loads {
+    lassign [centre_of [[sta::sta_to_db_inst [$load instance]] getBBox]] lx ly
+    set d [expr {abs($lx - $x) + abs($ly - $y)}]
+    lappend points [list $load $lx $ly $d]
+    set reach [expr {max($reach, $d)}]
+  }
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    lassign $point load lx ly d
+    if {$d > $reach / 2} {
+      lappend far $load
+      incr sum_x $lx
+      incr sum_y $ly
+    }
+  }
+  if {![llength $far] || [llength $far] == [llength $loads]} {
+    return 0
+  }
+  set far_x [expr {$sum_x / [llength $far]}]
+  set far_y [expr {$sum_y / [llength $far]}]
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  # Half-way first; where an engine lies there, the corners of the L from
+  # the driver to the far loads, the one in the driver's channel first, so
+  # that the station drives the wire over the engine alone.
+  set place ""
+  foreach candidate [list [list [expr {($x + $far_x) / 2}] [expr {($y + $far_y) / 2}]] \
+                          [list $far_x $y] [list $x $far_y]] {
+    lassign $candidate sx sy
+    set inside 0
+    foreach box $boxes {
+      if {$sx > [$box xMin] && $sx < [$box xMax] && $sy > [$box yMin] && $sy < [$box yMax]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      set place $candidate
+      break
+    }
+  }
+  if {$place eq ""} {
+    puts "no station for the far loads of [get_full_name $net]: every place lies in an engine"
+    return 0
+  }
+  lassign $place sx sy
+  if {![buffer_loads $strong $far $sx $sy]} {
+    return 0
+  }
+  puts [format "station at (%.1f, %.1f) um for %d of the %d loads of %s, the farthest %.0f um away" \
+    [ord::dbu_to_microns $sx] [ord::dbu_to_microns $sy] [llength $far] [llength $loads] \
+    [get_full_name $net] [ord::dbu_to_microns $reach]]
+  return 1
 }
 
 # The routed wire of a net as a graph of its points, keyed "x y" in dbu
