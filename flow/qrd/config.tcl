@@ -116,6 +116,10 @@ set setup_modes   {func bist}
 set hold_modes    {func bist shift}
 set route_hold_modes {}   ;# hold waits for the routed ECO
 set hold_margin   5      ;# ps
+# Delay cells that hold repair alone may use (see repair_hold). In run 19
+# the top's 3,264 hold buffers were all BUFx2 and BUFx4, 1,795 of them
+# behind input ports.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # SPARES
 # A region is {columns rows} of clusters, over an area that the spare

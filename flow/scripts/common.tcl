@@ -53,6 +53,28 @@ proc apply_tool_settings {} {
   }
 }
 
+# HOLD REPAIR
+# hold_delay_cells, where a level's config sets it, names delay cells that
+# the layout's dont-use list bars (the kit's *xp* cells) and that hold
+# repair alone may use: each gives about three times a small buffer's delay
+# in less area. They are barred again after the repair, so that no other
+# repair picks them.
+proc repair_hold {setup_margin hold_margin} {
+  set freed {}
+  if {[info exists ::hold_delay_cells]} {
+    foreach pattern $::hold_delay_cells {
+      set freed [concat $freed [get_lib_cells -quiet */$pattern]]
+    }
+  }
+  if {[llength $freed]} {
+    unset_dont_use $freed
+  }
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$::hold_repair_options
+  if {[llength $freed]} {
+    set_dont_use $freed
+  }
+}
+
 proc save_stage {stage args} {
   write_db $::results/$stage.odb
   write_def $::results/$stage.def

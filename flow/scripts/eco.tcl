@@ -584,7 +584,7 @@ if {$setup < -$eco_reach || $hold < -$eco_reach} {
     foreach mode $hold_modes {
       set ::SIGNOFF_MODE $mode
       read_constraints
-      repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin {*}$hold_repair_options
+      repair_hold $eco_setup_margin $eco_hold_margin
     }
   }
   unset -nocomplain ::SIGNOFF_MODE

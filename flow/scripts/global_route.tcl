@@ -45,7 +45,7 @@ foreach mode $setup_modes {
 foreach mode $route_hold_modes {
   set ::SIGNOFF_MODE $mode
   read_constraints
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
+  repair_hold $setup_margin $hold_margin
 }
 unset ::SIGNOFF_MODE
 read_constraints
