@@ -692,6 +692,15 @@ spares aside. It follows from the cells that the layout must add:
 The layout's record counts the top's inserted cells by these classes
 before and after the plan.
 
+Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the
+layout's dont-use list bars from every other repair (the kit's *xp* cells
+are weak drivers). One of them gives the delay of two or three BUFx2 in
+less area, so an input that needs 60 ps of hold takes one cell where it
+took two or three. With them the top's hold buffers fell from 3,264 to
+1,967 and its placed cells from 45,532 to 44,065, at the same hold slack
+(release 1.1 layout, runs/19). The engine keeps the plain buffers: its
+hold repair adds few cells.
+
 Spare cells
 -----------
 
@@ -768,8 +777,11 @@ not reopen a closed level.
    * - slew and capacitance
      - 90% of the library limit (288 ps at SS)
      - no slew pin above 300 ps
-     - the flow's and sign-off's extractions differ by up to 12 ps of
-       slew on the long wires
+     - the flow's and sign-off's timing of a long wire differ by about
+       12 ps of slew, and by up to 31 ps on a wire over an engine
+       (292.7 ps against 323.5 ps in run 19c); the flow repairs every pin
+       over 288 ps on its extraction, so sign-off reads at most about
+       300 ps
 
 Capacitance is held to the library's limits at sign-off, and hold at SS
 to zero, as the specification's limits say. These are the project's

@@ -32,7 +32,7 @@ module sram_bank
     .ram_write(ram_write),
     .ram_address(ram_address),
     .ram_write_data(ram_write_data),
-    .ram_read_data(ram_read_data),
+    .ram_read_data(read_data),
     .fail(bist_fail)
   );
 
@@ -46,6 +46,8 @@ module sram_bank
   );
 
   // SCAN BYPASS
+  // The collar compares the bypassed data too, so that its fail flag never
+  // captures the SRAM's unknown output in scan.
   assign read_data = scan_mode ? ram_write_data : ram_read_data;
 
 endmodule
