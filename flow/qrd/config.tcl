@@ -83,6 +83,11 @@ set station_ready_fanout 16
 set eco_setup_margin 20  ;# ps
 set eco_hold_margin  5   ;# ps
 set eco_reach        50  ;# ps, the largest miss that the ECO repairs
+# Register clock pins are held to 60 ps at TT at sign-off. TT read 0.86
+# of SS on the routed top (run 19f), so 63 ps at SS keeps them near 54 ps,
+# 90% of the limit.
+set clock_slew_aim    63  ;# ps at SS
+set clock_slew_buffer BUFx16f_ASAP7_75t_
 
 # CLOCK TRUNK
 set clock_trunk_buffer  BUFx12f_ASAP7_75t_L

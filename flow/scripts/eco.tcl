@@ -500,6 +500,50 @@ proc trim_block_clocks {} {
   return $changed
 }
 
+# CLOCK SLEW
+# Sign-off holds register clock pins to 60 ps of slew at TT, which the flow
+# does not load. A leaf buffer placed far from its registers can pass the
+# tree stage and miss it once routed (run 19f: a BUFx8 65 um from its 22
+# registers, 63.1 ps at TT and 73.4 ps at SS). Pins over clock_slew_aim at
+# SS get their driver replaced by the strongest clock buffer.
+proc clock_slew_drivers {} {
+  set drivers {}
+  if {![info exists ::clock_slew_aim]} {
+    return $drivers
+  }
+  foreach pin [all_registers -clock_pins] {
+    with_output_to_variable text {report_slews -scenes slow $pin}
+    if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> early late] || $late <= $::clock_slew_aim} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+  }
+  return $drivers
+}
+
+proc strengthen_clock_leaves {} {
+  set count 0
+  dict for {name inst} [clock_slew_drivers] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(\w+)$} $master -> flavour]} continue
+    set strong $::clock_slew_buffer$flavour
+    if {$master eq $strong} {
+      puts "clock leaf $name is $strong already"
+      continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells $name] $strong
+    $inst setDoNotTouch $held
+    puts "clock leaf $name: $master to $strong"
+    incr count
+  }
+  return $count
+}
+
 proc router_violations {} {
   set report $::results/reports/6_3_drc.rpt
   drt::check_drc -output_file $report
@@ -531,8 +575,9 @@ if {$violations} {
 time_layout $results/parasitics/6_2_route.spef
 lassign [worst_slacks [concat $setup_modes $hold_modes]] setup hold
 set electrical [electrical_violations]
-puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d pins over slew or capacitance, %d router violations, blocks %s the clock aim" \
-  $setup $hold $electrical $violations [expr {[blocks_off_aim] ? "off" : "within"}]]
+set clock_slew [dict size [clock_slew_drivers]]
+puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d pins over slew or capacitance, %d clock leaves over the clock slew aim, %d router violations, blocks %s the clock aim" \
+  $setup $hold $electrical $clock_slew $violations [expr {[blocks_off_aim] ? "off" : "within"}]]
 
 # REPAIR
 # Misses of the flow's margins are repaired on the extraction, and only the
@@ -544,7 +589,7 @@ puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d pins over slew or 
 # stages instead.
 if {$setup < -$eco_reach || $hold < -$eco_reach} {
   puts [format "misses beyond the ECO's reach of %s ps: no repair" $eco_reach]
-} elseif {$setup < 0 || $hold < $eco_hold_margin || $electrical || [blocks_off_aim]} {
+} elseif {$setup < 0 || $hold < $eco_hold_margin || $electrical || $clock_slew || [blocks_off_aim]} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -554,6 +599,9 @@ if {$setup < -$eco_reach || $hold < -$eco_reach} {
   global_route -start_incremental
   if {[blocks_off_aim]} {
     trim_block_clocks
+  }
+  if {$clock_slew} {
+    strengthen_clock_leaves
   }
 
   # Slew is mended on the extraction, which holds the coupling of the wires
@@ -611,8 +659,8 @@ if {$violations != 0} {
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
   time_layout $results/parasitics/6_3_eco.spef
   lassign [worst_slacks [concat $setup_modes $hold_modes]] setup hold
-  puts [format "after the ECO: setup %.1f ps, hold %.1f ps, %d pins over slew or capacitance, %d router violations" \
-    $setup $hold [electrical_violations] [router_violations]]
+  puts [format "after the ECO: setup %.1f ps, hold %.1f ps, %d pins over slew or capacitance, %d clock leaves over the clock slew aim, %d router violations" \
+    $setup $hold [electrical_violations] [dict size [clock_slew_drivers]] [router_violations]]
   if {[llength $early_clock_masters]} {
     dict for {inst pair} [block_clock_offsets] {
       puts [format "%s: %+.1f ps at SS, %+.1f ps at FF from the registers' mean" [$inst getName] {*}$pair]
