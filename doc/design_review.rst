@@ -236,3 +236,31 @@ their paths are judged in flat timing instead.
      - Pitch of 148 um from the built engine, buses on M4 and M6 in the
        strip, and the BIST and reset bits in the station table.
      - station placement in the layout record
+
+RTL change for release 1.1
+--------------------------
+
+The frozen RTL of 12aabe4 was changed once for release 1.1, on a finding
+of the top's scan shift run. The change had no second reader.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In scan capture, a collar whose check flop holds 1 compares the
+       SRAM's raw read data, which is unknown after a shift, and its fail
+       flag captures it. The scan shift run of the release 1.1 layouts
+       read an unknown at position 65 of engine 7's chain 1
+       (u_store.u_bank1.u_collar.fail). Which collars show it depends on
+       the chain contents, and the release 1.0 layouts did not show it.
+     - medium
+     - The collar compares the bank's read data after the scan bypass
+       (6fcc194), which in scan mode is the bank's write data.
+     - scan shift of both levels; gate-level BIST; bench, equiv and
+       mutants of the engine's sign-off

@@ -391,7 +391,9 @@ down r1 w0; r0) with a solid and a checkerboard background, 2 x 10 x 256 =
 bit is value XOR (checkerboard AND (bit index XOR address) bit 0). The
 command bus is registered once per arm of the L and again inside each
 engine. Each collar compares its own SRAM's read data in the access cycle
-and keeps a sticky fail flag. The controller registers the 16 flags once
+and keeps a sticky fail flag. It takes the data after the scan bypass, so
+that in scan capture it compares the bypassed write data and its flag
+never captures the SRAM's unknown output. The controller registers the 16 flags once
 on their way from the L and reads them at the end of the 16-cycle drain. A
 run takes about 5,150 cycles.
 
