@@ -2,31 +2,31 @@ name,figure,value
 qrd,bench_bist_cycles,5138
 qrd,bench_mvectors_per_s,175.07
 qrd,bench_natural_cycles_per_vector,45
-qrd,cell_area_um2,7754.48
-qrd,core_area_um2,327093
-qrd,die_area_um2,382312
+qrd,cell_area_um2,5965.96
+qrd,core_area_um2,328800
+qrd,die_area_um2,384308
 qrd,excepted_endpoints,672
 qrd,exceptions,19
-qrd,hold_slack_ns,0.006062
+qrd,hold_slack_ns,0.005164
 qrd,max_delays_ns,16
 qrd,period_ns,1
-qrd,power_mw,146.309
-qrd,setup_slack_ns,0.010645
+qrd,power_mw,145.77
+qrd,setup_slack_ns,0.040039
 qrd,synth_cells,22326
 qrd,timed_endpoints,51518
-qrd,wire_length_um,1.21945e+06
+qrd,wire_length_um,1.25466e+06
 qrd_engine,bench_bist_cycles,5138
 qrd_engine,bench_mvectors_per_s,175.07
 qrd_engine,bench_natural_cycles_per_vector,45
-qrd_engine,cell_area_um2,4582.26
-qrd_engine,core_area_um2,12812.6
-qrd_engine,die_area_um2,12812.6
+qrd_engine,cell_area_um2,4655.5
+qrd_engine,core_area_um2,12883.9
+qrd_engine,die_area_um2,12883.9
 qrd_engine,excepted_endpoints,0
 qrd_engine,exceptions,7
-qrd_engine,hold_slack_ns,0.008195
+qrd_engine,hold_slack_ns,0.008769
 qrd_engine,period_ns,1
-qrd_engine,power_mw,16.9645
-qrd_engine,setup_slack_ns,0.039522
-qrd_engine,synth_cells,26049
+qrd_engine,power_mw,16.9678
+qrd_engine,setup_slack_ns,0.048563
+qrd_engine,synth_cells,26232
 qrd_engine,timed_endpoints,43431
-qrd_engine,wire_length_um,172326
+qrd_engine,wire_length_um,172255
