@@ -15,3 +15,10 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 15-top-closure,2026-12-23,sign-off,0.0321,0.000,0.0025,,,7393.6,50561
 16-clean-signoff-qrd_engine,2026-12-23,sign-off,0.0395,0.000,0.0082,0,0,4582.3,29318
 16-clean-signoff-qrd,2026-12-23,sign-off,0.0106,0.000,0.0061,,0,7754.5,
+19d-release-qrd_engine,2026-12-23,sign-off,0.0395,0.000,0.0090,,0,4629.7,29788
+19d-release-qrd,2026-12-23,sign-off,0.0458,0.000,0.0053,,0,6078.6,45532
+19e-release-qrd,2026-12-24,sign-off,0.0592,0.000,0.0051,,0,5937.3,44065
+19f-release-qrd_engine,2026-12-24,sign-off,0.0486,0.000,0.0088,,0,4655.5,29900
+19f-release-qrd,2026-12-24,sign-off,0.0400,0.000,0.0051,,0,5965.1,
+19g-release-qrd_engine,2026-12-24,sign-off,0.0486,0.000,0.0088,,0,4655.5,29900
+19g-release-qrd,2026-12-24,sign-off,0.0400,0.000,0.0052,,0,5966.0,44117
