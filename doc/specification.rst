@@ -700,7 +700,7 @@ are weak drivers). One of them gives the delay of two or three BUFx2 in
 less area, so an input that needs 60 ps of hold takes one cell where it
 took two or three. With them the top's hold buffers fell from 3,264 to
 1,967 and its placed cells from 45,532 to 44,065, at the same hold slack
-(release 1.1 layout, runs/19). The engine keeps the plain buffers: its
+(release runs 19d and 19e). The engine keeps the plain buffers: its
 hold repair adds few cells.
 
 Spare cells
