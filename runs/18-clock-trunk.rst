@@ -189,3 +189,47 @@ Not done
 - Register skew at SS (64.0 ps in D against 40 ps). With the stations in,
   the tree's buffers every 60 um cost more skew at SS than before them.
 - The routed trunk was not compared net by net with its global route.
+
+Wider trunk rule, two more attempts
+-----------------------------------
+
+After release 1.1 (run 19g) the kit's wide wire was tried twice more on
+the release's flow, each run to global route in a scratch clone from the
+release's placed layout, with the change below left uncommitted. Figures
+are the estimate at global route of the trunk nets' wire capacitance and
+of the clock arrival at the engines' pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Column trunk, gap to ch12 and ch12 to ch34
+     - Arm trunk, first two stations
+     - Global route overflow
+   * - 19g
+     - none (plain width, twice the spacing)
+     - 57.9 fF, 26.7 fF
+     - 23.0 fF, 27.1 fF
+     - 7 edges
+   * - H
+     - 0.160 um at 0.072 um on M6 and M7, column stations 40 um east of
+       the engines' clock pins, between the engines' M7 straps, where the
+       buses to the pins are fewer
+     - 73.9 fF, 77.0 fF
+     - 37.3 fF, 38.5 fF
+     - 27 edges
+   * - I
+     - 0.160 um at 0.072 um on M6 only, where the strip carries the arm
+       trunk, and the plain rule on M7 over the column
+     - 60.1 fF, 27.0 fF
+     - 37.0 fF, 39.4 fF
+     - 24 edges
+
+In H the wide wire again left M7 over the column and ran round, and the
+engines' pins in the column came 28 to 46 ps later at SS. In I the wide M6
+wire held the strip, but it added half again to the arm's capacitance and
+to the root's (41.7 to 68.0 fF), so e7 came only 11 ps earlier and e5 17
+ps later, and the overflow tripled. Neither was taken further. With A,
+three attempts at the wider width have failed, and the trunk keeps the
+plain width at twice the spacing.
