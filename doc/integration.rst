@@ -8,17 +8,30 @@ unit, the vector router, the final gather stage, the BIST controller and
 the register port. Each engine holds two 256x128 SRAMs, 16 in all. The
 detector fills the notch to the northeast and takes the 416-bit result
 link on the notch's two inner edges. The ports are listed in *Interface*,
-section Top-level ports (doc/interface.rst), and are not repeated here.
+section Top-level ports, and are not repeated here.
+
+Release 1.1 keeps the floorplan and the grid of release 1.0. The top's
+clock is now a planned trunk (section Clock structure below), the long
+buses carry repeater stations, both levels carry spare cells, and the
+top's hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which
+every other repair leaves alone (the top holds 998 of them). The engine's
+BIST collar now compares the bank's read data after the scan bypass
+(section Scan). That change added 36 um2 of cells, and since the engine's
+width follows its cell area, the engine is 14 sites (0.756 um) wider than
+in release 1.0 and the arm and the notch have moved east with it. The
+clk pin has moved, and so have rst_n and most of the west and south pins
+that the pin placer set around it.
 
 The outline and pins below were read from the final layout of the top
-(build/qrd/6_final.def of the clean sign-off run, run 16), routed on
-2026-12-23 with the flow of 3dc450c, the M8 and M9 mesh and the
-checkerboard bumps. The top's figures come from its full sign-off run on
-that layout (build/signoff/make/qrd) and the engine's from its own full
-run (build/signoff/make/qrd_engine). Budgets come from
-flow/constraints/qrd.sdc and qrd_engine.sdc, and the grid from
-flow/qrd/pdn.tcl and flow/qrd/config.tcl. Figures that rest on the SRAM's
-typical-only view are marked (est.).
+(build/qrd/6_final.def of the release run, run 19g), routed on 2026-12-24
+with the flow of a1751a9, the M8 and M9 mesh and the checkerboard bumps.
+The top's figures come from its full sign-off run on that layout
+(build/signoff/make/qrd) and the engine's from its own full run
+(build/signoff/make/qrd_engine). Both levels ended in SIGNOFF PASS, and
+the project's scan shift, reset and flat timing checks and its 13 targets
+passed. Budgets come from flow/constraints/qrd.sdc and qrd_engine.sdc, and
+the grid from flow/qrd/pdn.tcl and flow/qrd/config.tcl. Figures that rest
+on the SRAM's typical-only view are marked (est.).
 
 Outline and notch
 -----------------
@@ -32,44 +45,52 @@ from the southwest corner.
    * - Item
      - Value
    * - die vertices
-     - (0, 0), (0, 659.880), (135.972, 659.880), (135.972, 129.465),
-       (579.366, 129.465), (579.366, 0)
+     - (0, 0), (0, 659.880), (136.728, 659.880), (136.728, 129.465),
+       (582.390, 129.465), (582.390, 0)
    * - bounding box
-     - 579.366 x 659.880 um
+     - 582.390 x 659.880 um
    * - notch
-     - 443.394 x 530.415 um, from (135.972, 129.465) to (579.366, 659.880)
+     - 445.662 x 530.415 um, from (136.728, 129.465) to (582.390, 659.880)
    * - area of the L
-     - 147,129 um2
+     - 147,922 um2
    * - engine outline
-     - 135.972 x 94.230 um
+     - 136.728 x 94.230 um
    * - column engines e0 to e4
      - x = 0, lower edges at y = 141.210, 247.320, 353.430, 459.540 and
        565.650, with e0, e2 and e4 mirrored (FS) and e1 and e3 in N
    * - arm engines e5 to e7
-     - y = 0, left edges at x = 147.840, 295.632 and 443.376, all N
+     - y = 0, left edges at x = 148.560, 297.120 and 445.632, all N
    * - gap between the corner and e0
      - 11.745 um, y = 129.465 to 141.210, opening onto the notch
    * - gap between the corner and e5
-     - 11.868 um, x = 135.972 to 147.840
+     - 11.832 um, x = 136.728 to 148.560
 
 The DEF also carries a placement blockage over the whole notch and routing
-blockages on M1 to M9 that start 0.1 um inside it, at (136.072, 129.565),
+blockages on M1 to M9 that start 0.1 um inside it, at (136.828, 129.565),
 so that the detector pins keep their spacing.
 
-The block routes signals on M2 to M7 and its clock on M4 to M7. Over an
-engine the top routes on M7 alone, since the engine's view closes the
-layers below it. M8 and M9 carry the supply mesh alone, which covers
+The block routes signals and its register clock tree on M2 to M7, and the
+clock trunk on M6 and M7 apart from its short branches and pin access.
+Over an engine the top routes on M7 alone, since the engine's view closes
+the layers below it. M8 and M9 carry the supply mesh alone, which covers
 60% of each layer, so the chip should route no signal across the L.
+
+The long buses from the corner to e4 and e7, and from the merge nodes in
+the column and the strip to the final stage, are repeated by stations of
+BUFx8 (LVT), one buffer a bit in every column channel and in the strip
+above e5, e6 and e7. The final layout holds 5,553 of them. The ECO
+strengthened one of them (in ch01) to a BUFx12f.
 
 Pins
 ----
 
 The signal pins lie on the tracks at the die edge, at least two tracks
-apart. The west and south pins were placed by the router's pin placer
-along the corner's edges and, on the south, the gap beside it. They stop
-1 um short of e5. The detector pins are drawn at fixed positions, 0.4 um
-long, and end 0.1 um short of the notch edge, so the detector's wires
-reach them across that 0.1 um.
+apart. clk is fixed on the corner's west edge, 3 um below the strip's
+north edge, next to the root of the clock trunk. The other west and south
+pins were placed by the router's pin placer along the corner's edges and,
+on the south, the gap beside it. They stop 1 um short of e5. The detector
+pins are drawn at fixed positions, 0.4 um long, and end 0.1 um short of
+the notch edge, so the detector's wires reach them across that 0.1 um.
 
 .. list-table::
    :header-rows: 1
@@ -83,26 +104,26 @@ reach them across that 0.1 um.
      - 1
      - west
      - M4
-     - y = 126.000 to 126.024
+     - y = 126.480 to 126.504
    * - rst_n
      - 1
      - west
-     - M4
-     - y = 78.576 to 78.600
+     - M6
+     - y = 78.656 to 78.688
    * - est_*
      - 272
      - west
-     - M4 (165), M6 (107)
-     - y = 81.984 to 128.480
+     - M4 (156), M6 (116)
+     - y = 82.112 to 128.480
    * - rx_*
      - 150
      - west
-     - M4 (89), M6 (61)
-     - y = 93.072 to 125.280
+     - M4 (84), M6 (66)
+     - y = 91.968 to 125.448
    * - det_data[205:0]
      - 206
-     - notch, west inner edge (the gap above the corner), x = 135.472 to
-       135.872
+     - notch, west inner edge (the gap above the corner), x = 136.228 to
+       136.628
      - M4 (bits 117:0), M6 (bits 205:118)
      - y = 129.792 to 141.048
    * - det_data[415:206], det_ready, det_valid
@@ -110,12 +131,12 @@ reach them across that 0.1 um.
      - notch, south inner edge (north edge of the strip), y = 128.965 to
        129.365
      - M5
-     - x = 136.272 to 156.552
+     - x = 137.040 to 157.320
    * - reg_* except reg_wdata[31:1]
      - 46
      - south
      - M5, M7
-     - x = 131.392 to 139.616
+     - x = 132.800 to 140.384
    * - reg_wdata[31:1]
      - 31
      - south
@@ -124,17 +145,19 @@ reach them across that 0.1 um.
    * - scan_en, scan_mode, scan_in, scan_out
      - 146
      - south
-     - M5 (50), M7 (96)
-     - x = 2.752 to 146.784
+     - M5 (49), M7 (97)
+     - x = 2.752 to 147.552
    * - VDD, VSS
      -
      - top face
      - M9 straps
      - over the whole L
 
-The est and rx pins interleave along the west edge. Only bit 0 of
-reg_wdata is read, because bit 0 of CONTROL is the only writable register
-bit, and the other 31 pins can be tied.
+The est and rx pins interleave along the west edge, and clk lies among
+them. Only bit 0 of reg_wdata is read, because bit 0 of CONTROL is the
+only writable register bit, and the other 31 pins can be tied. Besides
+the M9 straps, the supply pins of the DEF include the ends of the M8
+straps and of the M1 and M2 rails at the die edge.
 
 Clocks and resets
 -----------------
@@ -147,61 +170,170 @@ Clocks and resets
      - Period
      - Registers
    * - clk
-     - west, M4, y = 126.0 um
+     - west, M4, y = 126.48 um
      - 1.0 ns in func and bist, 10 ns in shift
      - 5,906 at the top, 5,916 in each engine
    * - reg_clk
-     - south, M7, x = 134.736 um
+     - south, M5, x = 136.176 um
      - 5.0 ns in all modes, asynchronous to clk
      - 51, the register port
 
 The constraints take 30 ps of setup and 8 ps of hold uncertainty on both
-clocks and 5% OCV. The top's tree starts with a chain of six BUFx4 delay
-buffers ahead of every sink but the engines, and every engine except e5
-has one to three BUFx4 at its clock pin, so that the engines' own trees
-line up with the top's registers. Latency below is midway between early
-and late arrival. The top's clk figures come from the flow's clock report
-on the final layout (build/qrd/reports/clock_6_final.rpt), and its mean
+clocks and 5% OCV. The spare flops (section Spare cells) have their clock
+tied low and are not counted.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+clk drives one root buffer (BUFx16f) 67 um east of the pin, on the
+corner's north edge below e0's clock pin. The root feeds three branches:
+
+- The register tree, built by the tree builder for the top's own
+  registers and clock gates in the corner, the strip and the channels. It
+  starts with its own BUFx16f and a chain of three BUFx4 delay buffers,
+  which hold the engines' insertion delay in the part of the tree that
+  every top register shares.
+- The column trunk, which runs up on M7 near x = 67 um, over the engines'
+  clock pins, with a BUFx12f station in the gap, in ch12 and in ch34
+  (y = 135.3, 347.2 and 560.0 um, about 212 um apart).
+- The arm trunk, which runs east on M6 in the strip, 6 um above the arm's
+  clock pins, with a BUFx12f station above the pin of e5, e6 and e7
+  (x = 215.9, 364.5 and 513.1 um, about 149 um apart).
+
+Each engine's clock pin is reached through a BUFx8 branch buffer about
+2 um from it and then through the engine's delay buffers (BUFx4), if
+any. The trunk and branch nets carry a non-default rule of plain width at
+twice the spacing (0.032 um wires at 0.064 um spacing on M6 and M7), and
+the flow keeps them from repair. The register tree was built before the
+trunk, with the engines' pins off the net.
+
+The router kept neither the rule nor the line of the column trunk
+everywhere. Between the stations in ch12 and ch34 it drew 95 um of the
+trunk at the default width and spacing (TAPER in the DEF). Between the
+gap and ch12 the trunk leaves its line, to x = 60 um over e0 and
+x = 96 um over e1, with 73 um of jogs on M6, and the router reported
+that net (clock_column_1_net) as missing its planned layers or lengths.
+
+Every engine is balanced to the mean clock arrival at the top's
+registers. An engine's register arrival is the arrival at its clk pin plus
+the insertion delay of its view. At the clock tree stage e3 and e4 came
+out late, so the balance lengthened the root chain from one buffer to
+three and padded the early engines with delay buffers. On the routed and
+extracted layout the ECO then took two delay buffers off e1 and two off
+e2.
+
+Sign-off holds register clock pins to 60 ps of slew at TT, a corner that
+the flow does not time. The ECO therefore replaces the leaf buffer of
+every register clock pin over 63 ps at SS by a BUFx16f, since 63 ps at SS
+stands for about 54 ps at TT. In the final layout it replaced five leaf
+buffers (three BUFx8 and two BUFx4), and sign-off's worst clock pin reads
+55.4 ps at TT (u_anchor.u_dispatch.first_engine[1]).
+
+Latency is taken midway between early and late arrival. The SS and FF
+figures of clk come from the flow's clock report
+(build/qrd/reports/clock_6_final.rpt), made with the extraction that
+sign-off uses on a final layout byte for byte that of run 19g. Its mean
 latency agrees with the clock arrival of the top's sign-off run within
-0.1 ps. The engine has no clock report, so its latency is taken from the
-clock arrival of each corner in its sign-off report
-(build/signoff/make/qrd_engine/report.json), and its spread from the
-single figure that the report gives over all its corners. The clock report
-covers clk only, so the reg_clk figure comes from the top's sign-off
-timing.
+0.2 ps. The TT figures and those of reg_clk come from the top's sign-off
+report (build/signoff/make/qrd/report.json). At TT that report gives the
+mean arrival and the largest offset of a port register, but neither the
+spread nor the engines' offsets, so these were not read. The engine's
+latency is the clock arrival of each corner in its own sign-off report
+(build/signoff/make/qrd_engine/report.json), and its spread the single
+figure that the report gives over all its corners.
+
+.. list-table:: Engines' register arrival from the top's register mean
+   :header-rows: 1
+
+   * - Engine
+     - Delay buffers at the pin
+     - SS
+     - FF
+   * - e0
+     - 7
+     - +9.9 ps
+     - -9.6 ps
+   * - e1
+     - 1
+     - -17.5 ps
+     - -2.8 ps
+   * - e2
+     - 1
+     - -14.9 ps
+     - +0.0 ps
+   * - e3
+     - 0
+     - +22.6 ps
+     - +40.0 ps
+   * - e4
+     - 0
+     - +22.6 ps
+     - +40.0 ps
+   * - e5
+     - 6
+     - +11.0 ps
+     - +0.2 ps
+   * - e6
+     - 3
+     - -5.8 ps
+     - -2.8 ps
+   * - e7
+     - 1
+     - -8.9 ps
+     - +6.5 ps
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - SS
+     - TT
      - FF
    * - clk, top registers, mean latency from the pin
-     - 526.5 ps
-     - 310.9 ps
+     - 490.6 ps
+     - 366.8 ps
+     - 297.3 ps
    * - clk, top registers, spread
-     - 30.5 ps (511.6 to 542.1 ps)
-     - 32.6 ps (295.0 to 327.6 ps)
+     - 80.4 ps (450.8 to 531.2 ps)
+     - not read
+     - 44.1 ps (273.0 to 317.1 ps)
    * - clk, port registers from the mean
-     - -14.9 to +13.6 ps
-     - -12.3 to +16.1 ps
+     - -14.6 to +10.9 ps
+     - within 11.4 ps
+     - -10.4 to +13.6 ps
    * - clk, engine registers from the top's mean
-     - -49.0 ps (e5) to +18.5 ps (e7)
-     - -12.6 ps (e5) to +38.4 ps (e7)
+     - -17.5 ps (e1) to +22.6 ps (e3, e4)
+     - not read
+     - -9.6 ps (e0) to +40.0 ps (e3, e4)
    * - clk, engine alone, mean latency from its pin
-     - 201.0 ps
-     - 114.5 ps
+     - 199.7 ps
+     - 144.0 ps
+     - 113.2 ps
    * - clk, engine alone, spread
-     - at most 13.0 ps
-     - at most 13.0 ps
+     - at most 8.4 ps
+     - at most 8.4 ps
+     - at most 8.4 ps
    * - reg_clk, mean latency from the pin
-     - 57.5 ps
-     - 33.5 ps
+     - 51.8 ps
+     - 38.1 ps
+     - 30.7 ps
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clk pin. The chip's tree must therefore deliver
-clk to the pin earlier than to the neighbouring registers by the mean
-latency of the corner, or the difference comes out of the budget.
+clk to the pin earlier than to the neighbouring registers by the block's
+insertion delay, 490.6 ps at SS, 366.8 ps at TT and 297.3 ps at FF, or
+the difference comes out of the budget. The same holds for reg_clk with
+its 51.8, 38.1 and 30.7 ps.
+
+The specification (*Sorted QR preprocessor*, section Clock structure)
+asks for every engine within 15 ps of the mean at SS and at FF and for a
+register skew of at most 40 ps. Release 1.1 misses both. At SS e1 lies
+17.5 ps early and e3 and e4 lie 22.6 ps late, at FF e3 and e4 lie
+40.0 ps late, and the top's registers spread 80.4 ps at SS and 44.1 ps
+at FF. Sign-off's clocks, setup and hold checks pass with these offsets.
+
+Resets
+~~~~~~
 
 Both resets are asynchronous and active low. Each passes a two-stage
 synchronizer in its domain and is then used as a synchronous reset,
@@ -250,11 +382,12 @@ Scan
 ~~~~
 
 scan_mode stays at 1 for the whole test. It holds the internal resets
-inactive and replaces SRAM read data by the bank's write data ahead of the
-read register, and scan_en drives the test enable of the clock gates.
-The chains shift with scan_en at 1 and clk at up to 100 MHz (10 ns).
-Capture with scan_en at 0 is timed in the same 10 ns mode, and at-speed
-capture is not constrained.
+inactive and replaces SRAM read data by the bank's write data, ahead of
+both the read register and the compare of the bank's BIST collar, so that
+no flop captures the SRAM's unknown output. scan_en drives the test enable
+of the clock gates. The chains shift with scan_en at 1 and clk at up to
+100 MHz (10 ns). Capture with scan_en at 0 is timed in the same 10 ns
+mode, and at-speed capture is not constrained.
 
 .. list-table::
    :header-rows: 1
@@ -280,11 +413,23 @@ capture is not constrained.
      - 740 (i even), 739 (i odd)
      - i odd
 
-The 72 chains hold 53,285 flops. The longest takes 844 shifts, 8.44 us a
-load at 10 ns. Every stage inverts, because the kit's scan flop has only
-an inverted output, so a chain of odd length delivers its pattern
-inverted. The hand-off's chain map (doc/chain_map.csv) lists the flops of
-each chain in order.
+The chain lengths are those of run 19g's stitch lists
+(build/qrd/scan_chains.csv and build/qrd_engine/scan_chains.csv). The 72
+chains hold 53,285 flops. The longest takes 844 shifts, 8.44 us a load at
+10 ns. Every stage inverts, because the kit's scan flop has only an
+inverted output, so a chain of odd length delivers its pattern inverted.
+The spare flops are in no chain.
+
+The project's scan shift check simulates the final netlists of run 19g,
+the engine alone with its 8 chains and the top with all 72. It shifts a
+pattern through every chain and captures once. Both runs passed, with
+every bit at its scan output after exactly the chain's length and no
+register unknown after the capture.
+
+The hand-off's chain map (doc/chain_map.csv) lists the flops of each
+chain in order, with each engine chain as one element of the top's chain
+that runs through it. The copy in the repository is run 19g's and agrees
+with the stitch lists above in every flop and position.
 
 Chain 7 shifts on reg_clk, which is timed at 5.0 ns in all modes. scan_en
 reaches its registers within one shift period (10 ns) of the clk edge that
@@ -337,9 +482,18 @@ By the controller RTL (rtl/top/bist_controller.sv) busy is high for 5,137
 clk cycles: one clear cycle, 2 x 10 x 256 = 5,120 March operations and a
 drain of 16 cycles. est_ready and rx_ready stay low one cycle longer,
 5,138 cycles or 5.14 us, against the limit of 20,000 cycles. The
-gate-level BIST run on the final netlists of run 16 measured the same
-counts. The hand-off's BIST map (doc/bist_map.csv) ties each flag bit to
-its SRAM and collar instance.
+sign-off bench of run 19g measured the same 5,138 cycles on the RTL. The
+gate-level BIST on the final netlists of run 19g (build/gate_bist) ran
+once without a fault and once with a stuck bit in each SRAM in turn.
+Every run measured the same 5,137 and 5,138 cycles and read STATUS
+0x00000005. BIST_FAIL read 0 without a fault and only the bit of the
+faulty SRAM otherwise.
+
+The hand-off's BIST map (doc/bist_map.csv) ties each flag bit to its
+SRAM and collar instance. The copy in the repository is run 19g's. Its
+instances and engine placements agree with the netlist and DEF of run
+19g, and its run length (5,137 cycles) comes from the gate-level run
+above.
 
 Power grid
 ----------
@@ -392,33 +546,35 @@ net.
      - Measured
    * - static IR drop of the top, VDD
      - 1.5%
-     - 0.71%, 4.99 mV (est.)
+     - 0.84%, 5.86 mV (est.)
    * - static IR drop of the top, VSS
      - 1.5%
-     - 0.95%, 6.65 mV (est.)
+     - 1.00%, 6.99 mV (est.)
    * - static IR drop of the engine alone, worse rail (VDD)
      - 0.5%
-     - 0.28%, 1.95 mV (est.)
+     - 0.28%, 1.94 mV (est.)
    * - power of the block, sustained workload, func, TT
      -
-     - 146.3 mW (est.)
+     - 145.8 mW (est.)
    * - power of one engine, sustained workload, func, TT
      -
-     - 16.96 mW (est.)
+     - 16.97 mW (est.)
 
 The drops of the two levels add, so their limits share the 2% per rail of
-the specification. On the worse rail the two levels together drop 1.22%.
-The top's drop and power come from its sign-off run, and the engine's
-from its own. Each SRAM is taken at 3 mW, and its share of the power
-rests on the typical-only view. In the block's power every engine counts
-with the 16.96 mW of its own run, 135.7 mW of the 146.3 mW in all. The
-drop is measured from the feed points under the bump pads, so the bumps
-and the package are not in it. The worst spots of the top are clock
-buffers in the column's channels, between e1 and e2 on VDD and between e3
-and e4 on VSS. The routed top of run 11 had 1.6 um straps at a 21.6 um
-pitch and bumps of one net 50 um apart on a square grid, and it dropped
-2.17% on VDD and 2.79% on VSS, worst inside e2. The mesh and bump sites
-above replace that grid.
+the specification. On the worse rail (VSS) the two levels together drop
+1.26% (1.00% at the top and 0.26% in the engine). The top's drop and power
+come from its sign-off run, and the engine's from its own. Each SRAM is
+taken at 3 mW, and its share of the power rests on the typical-only view.
+In the block's power every engine counts with the 16.97 mW of its own run,
+135.7 mW of the 145.8 mW in all. The drop is measured from the feed points
+under the bump pads, so the bumps and the package are not in it. The worst
+spots of the top are clock buffers of the register tree in the column's
+channels, in ch12 on VDD (clkbuf_3_1_0_clock_delay_net_0) and in ch34 on
+VSS (clkbuf_leaf_18_clock_delay_net_0, one of the leaves that the ECO
+strengthened to a BUFx16f). The routed top of run 11 had 1.6 um straps at
+a 21.6 um pitch and bumps of one net 50 um apart on a square grid, and it
+dropped 2.17% on VDD and 2.79% on VSS, worst inside e2. The mesh and bump
+sites above replace that grid.
 
 Port budgets
 ------------
@@ -433,6 +589,10 @@ the tables give the worst of each group. Where sign-off kept no path of an
 input's own at the endpoints it reaches, doc/budgets.csv gives a lower
 bound, and the tables say "at least".
 
+The budgets are those of release 1.0, since the constraints of neither
+level changed. The slack columns are run 19g's, from doc/budgets.csv,
+and the copy in the repository is that run's.
+
 .. list-table:: Top (flow/constraints/qrd.sdc)
    :header-rows: 1
 
@@ -446,62 +606,69 @@ bound, and the tables say "at least".
      - clk
      - 500 ps
      - 4.0 ns
-     - 31.4 ps
-     - 9.3 ps
+     - 55.5 ps
+     - 13.0 ps
    * - rx_valid, rx_data, rx_tone, rx_symbol, rx_slot in, rx_ready out
      - clk
      - 450 ps
      - 4.0 ns
-     - 10.6 ps
-     - 27.2 ps
+     - 59.2 ps
+     - 6.6 ps
    * - det_ready in, det_valid and det_data out
      - clk
      - 400 ps
      - 4.0 ns
-     - 163.0 ps
-     - 30.6 ps
+     - at least 159.8 ps
+     - 38.8 ps
    * - scan_en, scan_mode, scan_in and scan_out except bit 7
      - clk
      - 400 ps, hold only
      - 4.0 ns
-     - 3,660.9 ps (shift)
-     - 17.7 ps
+     - 4,752.8 ps (shift)
+     - 9.6 ps
    * - reg_req, reg_write, reg_addr, reg_wdata, scan_in[7] in, reg_ack,
        reg_rdata, scan_out[7] out
      - reg_clk
      - 2.0 ns
      - 2.0 ns
-     - 2,680.7 ps
-     - 13.4 ps
+     - 2,679.0 ps
+     - 12.2 ps
    * - rst_n
      - clk
      - 400 ps, 1.0 ns to the synchronizer
      - not used
-     - 524.5 ps
+     - 537.1 ps
      - no check
    * - reg_rst_n
      - reg_clk
      - 2.0 ns, 5.0 ns to the synchronizer
      - not used
-     - 2,937.1 ps
+     - 2,937.8 ps
      - no check
 
-The setup figures of est and rx are the same in func and bist. They are
-set by the path from est_last to the enable of the intake's second clock
-gate (u_anchor.u_intake.u_second_gate) and by the path from rx_valid to
-the router's slot register (u_router.vec_slot[2]), which is also the
-top's worst setup path in sign-off.
+The est figure is the same in func and bist and is set by the path from
+est_last to the intake's arrival mask
+(u_anchor.u_intake.arriving_mask[14]). The rx figure is set in bist, by
+the path from rx_valid to the BIST controller's fail register
+(u_bist.fail[6]). In func rx has at least 95.9 ps. The top's worst setup
+path in sign-off, 40.0 ps at SS, lies inside the anchor unit, from the
+CORDIC's read register to the norms (u_anchor.u_cordic.read_x[7] to
+u_anchor.u_norms.square_bits[25]). Its worst output paths are
+det_data[377], with 201.2 ps of setup slack at SS, and reg_rdata[26], with
+52.2 ps of hold slack at FF.
 
 The engine leaves 60% of the period on both sides of each data port to
 the top, 600 ps at 1.0 GHz and 6.0 ns in shift. The top must meet that
 budget at all eight placements, which flat timing checks. On the final
-layout flat timing met every mode, with a worst setup slack of 15.3 ps at
-SS (the top's own registers, u_router.vec_slot[2]) and a worst hold slack
-of 6.1 ps at FF (the top's own registers). The engines' worst setup slack
-is 43.3 ps at SS (e4).
-The engine registers its data ports inside. res_ready is the exception,
-since it drives the result register's enable directly, and it takes the
-same budget.
+layout of run 19g flat timing met every mode
+(build/checks/flat_timing.txt). Its worst setup slack is 40.0 ps at SS,
+at the top's own registers (u_anchor.u_norms.square_bits[25]), and
+65.1 ps inside each engine (g_lane[4].u_lane.product[35]), alike in all
+eight placements. Its worst hold slack is 5.2 ps at FF, at the top's own
+registers (u_anchor.u_packer.word[65]), which meets the project's 5 ps
+margin, and 10.1 ps inside each engine. The engine registers its data
+ports inside. res_ready is the exception, since it drives the result
+register's enable directly, and it takes the same budget.
 
 .. list-table:: Engine (flow/constraints/qrd_engine.sdc)
    :header-rows: 1
@@ -510,60 +677,103 @@ same budget.
      - Setup slack, SS
      - Hold slack, FF
    * - rst_n
-     - at least 41.5 ps
-     - at least 24.9 ps
+     - 48.6 ps
+     - at least 14.4 ps
    * - anc_valid, anc_start, anc_slot, anc_addr, anc_data in, anc_ready out
-     - 41.5 ps
-     - 20.6 ps
+     - 59.0 ps
+     - 8.8 ps
    * - vec_* in, vec_ready out
-     - 39.5 ps
-     - 23.4 ps
+     - 55.2 ps
+     - 11.0 ps
    * - res_ready in, res_valid and res_data out
-     - at least 111.5 ps
-     - 25.3 ps
+     - at least 99.1 ps
+     - 28.9 ps
    * - bist_en, bist_valid, bist_write, bist_addr, bist_pattern,
        bist_clear in, bist_fail out
-     - at least 41.8 ps
-     - 26.6 ps
+     - at least 95.3 ps
+     - 14.4 ps
    * - scan_en, scan_mode, scan_in in, scan_out out
-     - 2,963.0 ps (shift)
-     - 9.2 ps
+     - 3,187.0 ps (shift)
+     - 11.0 ps
 
 The engine's scan_in is also timed for setup in func and bist, with
-149.5 ps at SS.
+141.9 ps at SS, and its scan_out with 138.9 ps. The engine's worst setup
+path in its own sign-off starts at rst_n (into u_store.written[13]) with
+48.6 ps, and its worst hold path at anc_data[62] with 8.8 ps.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that the chip can take a late fix in
+metal alone. A cluster holds one NAND2x1, NOR2x1, AOI21x1, OAI21x1,
+XOR2x1, INVx2, BUFx12f and SDFHx1, all RVT, and one TIELOx1 that ties
+every input of the cluster low, the flop's clock, scan enable and scan
+input included. The outputs are left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells, ties included
+     - Where
+   * - qrd_engine
+     - 36
+     - 324
+     - a 6 x 6 grid over the standard-cell area, in each of the eight
+       placements
+   * - qrd
+     - 55
+     - 495
+     - 15 in the corner, 15 in the strip, 5 in each column channel (gap,
+       ch01, ch12, ch23, ch34)
+
+Over the whole L that makes 343 clusters and 3,087 cells. Every spare is
+fixed in the final layout of its level. In the flow every spare except
+the flop is kept from repair (dont-touch). The flop is left free, because
+the tree builder stops on a dont-touch flop. With its clock tied and its
+output open, the spare flop is no timing endpoint, no sink of the clock
+tree and in no scan chain. Instance names give the region and the cluster
+(spare_ch12_03_nand2, spare_core_41_buf). The hand-off's spare map
+(doc/spare_map.csv) lists every spare with its level, region, cluster,
+instance, cell, location and orientation. An engine spare is given in
+the engine's own coordinates and stands in each of the eight placements.
+The map in the repository is run 19g's and agrees with the final DEFs of
+that run in every instance, cell, position and orientation.
 
 What was not checked
 --------------------
 
+- Scan was simulated as a shift through every chain and one capture. No
+  test patterns were generated and no fault coverage was measured.
+- The clock plan of the specification is missed. The engines lie up to
+  22.6 ps off the top's mean at SS and 40.0 ps at FF against 15 ps, the
+  register skew is 80.4 ps at SS and 44.1 ps at FF against 40 ps, and the
+  trunk keeps the plain wire width at twice the spacing, where the plan
+  first asked for the kit's wider wire. signoff/pending lists these misses
+  as rows of the plan.
 - The SRAM has a typical-only view, so its delays carry a 10% derate at SS
   and FF in place of 5%. Every figure on an SRAM path is an estimate, in
   particular the functional paths with the BIST collar in place. Flat
-  timing on the final layout gives 532.9 ps (est.) of setup slack at SS
-  from the read data into the read register and 192.4 ps (est.) into the
-  SRAM's input pins, both worst in e0 bank 0, against the 50 ps that the
-  specification asks for.
+  timing on the final layout of run 19g gives 550.7 ps (est.) of setup
+  slack at SS from the read data into the read register (e0 bank 1) and
+  197.4 ps (est.) into the SRAM's input pins (e0 bank 0), against the
+  50 ps that the specification asks for.
 - The kit has no layout for fakeram_256x128, so the GDS of both levels
   carries each SRAM as its abstract only, an empty cell at its place. The
   chip team must merge the SRAM layout. DRC and LVS take the SRAMs as
   their LEF pins and do not see inside them. Simulation uses the
   project's plain-write model of the macro, because the kit's model ORs
   each write into the old word.
-- DRC was run on a sample of windows. The engine's own run checked 36 of
-  its 140 windows and the top's run 766 of its 3,828.
+- DRC was run on a sample of windows. In run 19g the engine's run checked
+  36 of its 140 windows and the top's run 779 of its 3,894.
 - The IR drop is static. Dynamic drop and current density were not
   analysed.
-- The gate-level BIST ran on netlists without timing. The bist mode at
-  1.0 GHz rests on static timing.
-- Scan was simulated as a shift through every chain and one capture. No
-  test patterns were generated and no fault coverage was measured.
+- The gate-level BIST and sign-off's simulation of the final netlists ran
+  without timing. The bist mode at 1.0 GHz rests on static timing.
 - The clock report and the top's sign-off read each engine through its
   abstract and Liberty views. Only the project's flat timing uses each
   engine's parasitics, in all eight placements.
 - Spacing between the detector pins and the detector's own pins and wires
   across the notch edge has not been checked, and neither has DRC across
   the boundary.
-- Misses that are still open stand with their figures in signoff/pending,
-  which lists none after this run. The top's sign-off run passed its
-  electrical check, but its slowest pin (max_length36272/A) reads 317.5 ps
-  at SS against the 320 ps slew limit, a margin under 1%, so a small
-  change of the layout could move it over.
