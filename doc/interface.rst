@@ -240,7 +240,7 @@ low while either domain is in reset, and a request is not accepted then.
      - STATUS
      - read
      - 0: idle. 1: BIST busy. 2: BIST done. 3: BIST error (start
-       refused).
+       refused). 4: DROP_SEEN, a vector was dropped.
    * - 0x02
      - BIST_FAIL
      - read
@@ -249,9 +249,15 @@ low while either domain is in reset, and a request is not accepted then.
      - DROPPED
      - read, write clears
      - 31:0: vectors dropped, saturating
+   * - 0x04
+     - ID
+     - read
+     - 31:16: 0x5152. 15:8: major revision. 7:0: minor revision.
+       Release 1.2 reads 0x5152_0102.
 
 Other addresses read 0 and ignore writes. Writes to read-only registers
-are ignored.
+are ignored. Release 1.1 reads 0 at 0x04 and in STATUS bit 4, so software
+tells the releases apart by the ID.
 
 Idle and BIST
 ~~~~~~~~~~~~~
@@ -275,6 +281,14 @@ than slot b when (a - b) mod 16 lies in 1 to 7. A vector is forwarded,
 held or dropped as the specification's slot tracking states. Each drop
 adds one to DROPPED. A drop and a clearing write in the same cycle leave
 DROPPED at 1.
+
+STATUS.DROP_SEEN is set by every drop, the same event that DROPPED
+counts. It is also set while DROPPED is saturated and by the drops at the
+end of a BIST run. A write to DROPPED clears it, so software that polls
+STATUS alone sees every drop since its last clear. A drop in the cycle of
+the clearing write leaves DROP_SEEN set, as DROPPED then reads 1. The
+core reset clears DROP_SEEN. reg_rst_n alone and a BIST start leave it
+unchanged.
 
 Resets
 ------
@@ -305,7 +319,7 @@ so that its synchronizer sees it.
      - Clears the reg_clk side: reg_ack falls and a pending request is
        abandoned. If it had already reached the clk side it completes
        there, else it has no effect. Registers and the clk domain are
-       unchanged. No request is accepted until the clk side has returned
+       unchanged, DROPPED and STATUS.DROP_SEEN included. No request is accepted until the clk side has returned
        its acknowledge to 0.
    * - both
      - Each domain as above. The first access after both resets end is
@@ -334,7 +348,7 @@ Where requests meet
    * - BIST start while a run is busy
      - refused, error set, the run goes on
    * - DROPPED clear and a drop in one cycle
-     - DROPPED reads 1
+     - DROPPED reads 1 and STATUS.DROP_SEEN stays set
    * - a register access and a reset of either domain
      - see Resets
 

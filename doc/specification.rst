@@ -739,6 +739,141 @@ tree and unobservable to equivalence. A spare flop is in no scan chain. A
 generated list of every spare (level, instance, cell, location) goes
 into the hand-off, and cell counts give the spares apart.
 
+Release 1.2 metal ECO
+---------------------
+
+Release 1.2 adds STATUS bit 4 (DROP_SEEN) and the ID register at 0x04
+(see the interface). We make the change in metal alone on release 1.1's
+final top, whose base layers are taken as fixed. Release 1.1's RTL and
+scripts stay as they are. The RTL and testbench changes are patches that
+make applies to a copy, and the layout change is a stage on release 1.1's
+routed database (flow/scripts/metal_eco.tcl with the plan in
+flow/qrd_eco/patch.tcl). The engine does not change.
+
+Function
+~~~~~~~~
+
+The RTL adds one register, drop_seen, in reg_file, and two arms of the
+read multiplexer. In the gates we keep release 1.1's logic and add to it:
+
+- drop_seen's next state is core_rst_n & (drop | (drop_seen & !clear)),
+  where clear is a write to DROPPED. Release 1.1 already forms "core reset
+  or clear" for DROPPED, inverted by an INVx2 (_24490_), and the core
+  reset itself (net13652, high while asserted).
+- read_data loads taken ? (armed & !write ? access_rdata : 0) : read_data.
+  At 0x04 release 1.1's multiplexer gives 0, so for each one-bit of the ID
+  (bits 1, 8, 17, 20, 22, 24, 28 and 30) the new next state is the old one
+  XOR id_read, where id_read = taken & armed & !write & (address == 0x04).
+  An XOR2 or a NOR2 followed by an INVx2 makes that OR.
+- STATUS bit 4 is the same with taken & (armed & !write & address == 0x01)
+  & drop_seen. Release 1.1 forms the select without taken (_24339_).
+
+The drop event is release 1.1's net18991, the BUFx3 copy of the router's
+drop (decide & discard) that DROPPED's counter reads. It therefore counts
+every drop, the saturated ones and the drops at the end of a BIST run
+included.
+
+Gates and spares
+~~~~~~~~~~~~~~~~
+
+Release 1.1's flops store their value and give it inverted on QN, so the
+patch reads the inverters that release 1.1 already has behind the address,
+write and armed flops. An AOI21 with A1 and A2 joined serves as a NOR2,
+and an OAI21 with A2 left on the tie net as a NAND2, so that the
+timing-critical gates fit into the clusters nearest the register port.
+Distances are from the mean of the nine read_data flops (136.8, 7.3 um)
+to the cluster's middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Distance
+     - Roles (cell: function)
+   * - corner_04
+     - 28.5 um
+     - NAND2: load_n = !(taken & armed). NOR2: id_load = !write & taken
+       & armed. OAI21: id_high_n = !(id_load & address 7:4 zero). AOI21:
+       id_read = !id_address_n & !id_high_n. BUFx12f: drives id_read to
+       the bits. XOR2: STATUS bit 4.
+   * - corner_03
+     - 55.9 um
+     - AOI21: id_low = !a0 & !a1. NOR2: id_middle = a2 & !a3. NAND2:
+       id_address_n. OAI21: status_select = !(_24339_ & taken). XOR2:
+       bit 8.
+   * - corner_14
+     - 71.7 um
+     - SDFHx1: drop_seen. INVx2: drop_seen from QN. AOI21: hold_n =
+       !((drop_seen & !clear_or_reset) | drop). NOR2: next state =
+       !core_reset & !hold_n. XOR2: bit 17.
+   * - corner_02
+     - 83.2 um
+     - AOI21: status_bit = !status_select & drop_seen. NOR2 and INVx2:
+       bit 20. XOR2: bit 22.
+   * - corner_13
+     - 99.1 um
+     - NOR2 and INVx2: bit 24. XOR2: bit 28.
+   * - corner_01
+     - 110.5 um
+     - XOR2: bit 30.
+   * - corner_24
+     - 114.8 um
+     - XOR2: bit 1.
+
+That is 25 spares in seven clusters: 7 XOR2, 4 AOI21, 4 NOR2, 3 NAND2,
+2 OAI21, 3 INVx2, 1 BUFx12f and 1 SDFHx1. A first draft took the nearest
+free spare of a plain NAND2, NOR2 or XOR2 for each gate, in nine clusters.
+It put an XOR2 145 um from its flop, whose 19 fF gave 316 ps of slew at
+SS and -27 ps of setup, and strung the id_read gates across four clusters.
+The plan above uses both the XOR2 and the NOR2 of the nearer clusters for
+the bits instead, so that no XOR2 stands further than 115 um from the
+register port.
+
+The drop_seen logic sits in corner_14, beside the route of net18991 from
+the router down to the register file, because drop arrives late (DROPPED's
+counter has 155 ps of setup slack in release 1.1).
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The new register is the SDFHx1 of corner_14. It joins the register
+tree's leaf whose buffer is nearest, clknet_leaf_118_clock_delay_net_0,
+which grows from 18 to 19 registers. Its reset is synchronous through the
+core reset, as for every register of the top. It joins clk chain 5 by
+metal between u_bist.south_en and u_bist.busy: it takes south_en's QN on
+SI and scan_en's buffer net of busy on SE, and busy's SI takes its QN.
+Chain 5 grows from 844 to 845 flops, under the 900 limit, and since each
+stage inverts, its pattern at scan_out is inverted against release 1.1.
+The stage writes the new chain map, from which the scan shift check and
+the hand-off's chain map follow.
+
+Routing
+~~~~~~~
+
+The stage connects the patch and then routes only the nets whose pins
+changed: 31 release nets (the 12 nets that the patch reads, the 9 read
+data D nets, the chain net, the scan enable net, the clock leaf and the 7
+tie nets of the used clusters) and the 25 new nets, 56 in all. The router
+stays between M2 and M7, so M8 and M9 and the supply nets keep every
+shape. No cell is added, removed, moved or resized. The clock trunk and
+the register tree keep their wires outside the joined leaf, so every
+engine's arrival and the register skew must stay within 1 ps of release
+1.1's at SS and FF (make eco-clock-check).
+
+The targets of the ECO's own sign-off are cells_added, cells_removed,
+cells_moved and cells_resized of 0, and nets_rerouted of at most 112,
+twice the 56 nets that the plan reconnects.
+
+Timing of the patch
+~~~~~~~~~~~~~~~~~~~
+
+On the flow's extraction of the first complete ECO run (run 20a), the
+paths through the patch keep at least 133.6 ps of setup at SS and 66.1
+ps of hold at FF, against release 1.1's 379 to 498 ps of setup into the
+read_data bits. The loss is the wire to the clusters and back. The leaf's
+registers arrive within 1.5 ps of each other at SS and 1.6 ps at FF,
+against 0.9 and 1.0 ps before.
+
 Timing rules
 ------------
 
