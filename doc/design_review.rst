@@ -241,7 +241,13 @@ RTL change for release 1.1
 --------------------------
 
 The frozen RTL of 12aabe4 was changed once for release 1.1, on a finding
-of the top's scan shift run. The change had no second reader.
+of the top's scan shift run. A reader who had no part in it read it with
+the release 1.2 plan below, against the specification's Memory BIST and
+Scan sections. With scan_mode low the collar compares the SRAM's read
+data in the access cycle, and with scan_mode high it compares write data
+from flops, so its flag captures no unknown. The reader found no fault.
+The compare's timing behind the bypass and the engine's gates in four
+states were not part of that reading.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +270,61 @@ of the top's scan shift run. The change had no second reader.
        (6fcc194), which in scan mode is the bank's write data.
      - scan shift of both levels; gate-level BIST; bench, equiv and
        mutants of the engine's sign-off
+
+Release 1.2 ECO plan
+--------------------
+
+The metal ECO plan of release 1.2 (specification, section Release 1.2
+metal ECO, and the interface) was read before the ECO stage was written,
+by a reader who had no part in it and had only the requirements, the plan,
+the RTL patch and release 1.1's netlist and maps. The reader evaluated the
+named nets' cones and the composed gates against the patched RTL for all
+inputs of each cone (2^16 to 2^18), and worked the listed cases through:
+a drop, a clear and both in one cycle, a core reset with a drop, reads of
+0x01, 0x04, 0x05 and 0x84, a write to 0x04, a read while not armed and a
+cycle without taken. All gave the RTL's next state. The three faults
+found were in the plan's text and are fixed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The count of spares by cell said 4 NOR2 and 3 NAND2 where the
+       table uses 5 and 2. With one of each in a cluster, a list built
+       from the count could not be placed as the table says.
+     - low
+     - The count reads 5 NOR2 and 2 NAND2.
+     - the stage's check that each role finds exactly one free spare of
+       its cell in its cluster; sign-off frozen (cells_added 0)
+   * - P2
+     - The table left two inputs implicit. Taking the inverter _24602_
+       (access_addr[2]) for id_middle instead of the flop's QN makes a
+       read of 0x00 return the ID and a read of 0x04 return 0. Taking the
+       INVx2 copy of drop_seen into status_bit makes STATUS bit 4 read
+       !DROP_SEEN.
+     - low
+     - The table names every input net, with its driver, and the register
+       list names each release net.
+     - equivalence of the ECO netlist with the patched RTL; the patched
+       testbench on the ECO netlist (sign-off gatesim)
+   * - P3
+     - The plan named the ECO's own targets but not what its [frozen]
+       table keeps or which limits apply.
+     - low
+     - The routing section names release 1.1's final top as the start,
+       the kept items and layers, and the top's locked limits.
+     - sign-off frozen of the ECO configuration
+
+Risks that the reading could not settle without the layout, and the run
+that answers each: the slew of the new register's QN net and of the
+release drivers that now reach clusters up to 115 um away (sign-off
+electrical), the clock slew of the new leaf sink at TT (sign-off clocks),
+and the skew of the output-port registers on the joined leaf, which
+clknet_leaf_118 also clocks (make eco-clock-check compares the port
+registers' earliest and latest arrival too).

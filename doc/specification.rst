@@ -735,7 +735,8 @@ The spares are placed after global placement, legalized and then fixed,
 and every spare but the flop is kept from repair (dont-touch). The flop is
 left free, because the tree builder stops on a dont-touch flop. Its clock
 is tied and its output open, so it is no timing endpoint, no sink of the
-tree and unobservable to equivalence. A spare flop is in no scan chain. A
+tree and unobservable to equivalence. A free spare flop is in no scan
+chain (release 1.2 puts the flop of corner_14 into chain 5). A
 generated list of every spare (level, instance, cell, location) goes
 into the hand-off, and cell counts give the spares apart.
 
@@ -776,9 +777,48 @@ included.
 Gates and spares
 ~~~~~~~~~~~~~~~~
 
-Release 1.1's flops store their value and give it inverted on QN, so the
-patch reads the inverters that release 1.1 already has behind the address,
-write and armed flops. An AOI21 with A1 and A2 joined serves as a NOR2,
+Release 1.1's flops store their value and give it inverted on QN. The
+patch reads these release 1.1 nets, each checked against its driver by
+the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Function
+   * - _24316_, _24313_
+     - INVx1
+     - access_addr[0], access_addr[1]
+   * - _05479_
+     - QN of access_addr[2]
+     - !access_addr[2]
+   * - _24604_
+     - INVx1
+     - access_addr[3]
+   * - _24312_
+     - AND4x1
+     - access_addr[7:4] == 0
+   * - _25861_, _24310_
+     - INVx1
+     - access_write, armed
+   * - net14600
+     - BUFx2
+     - taken
+   * - _24339_
+     - AND4x1
+     - armed & !access_write & access_addr == 0x01
+   * - _24490_
+     - INVx2
+     - !(core reset | write to DROPPED)
+   * - net18991
+     - BUFx3
+     - drop
+   * - net13652
+     - BUFx2
+     - core reset, high while asserted
+
+An AOI21 with A1 and A2 joined serves as a NOR2,
 and an OAI21 with A2 left on the tie net as a NAND2, so that the
 timing-critical gates fit into the clusters nearest the register port.
 Distances are from the mean of the nine read_data flops (136.8, 7.3 um)
@@ -792,24 +832,26 @@ to the cluster's middle.
      - Roles (cell: function)
    * - corner_04
      - 28.5 um
-     - NAND2: load_n = !(taken & armed). NOR2: id_load = !write & taken
-       & armed. OAI21: id_high_n = !(id_load & address 7:4 zero). AOI21:
-       id_read = !id_address_n & !id_high_n. BUFx12f: drives id_read to
-       the bits. XOR2: STATUS bit 4.
+     - NAND2: load_n = NAND(net14600, _24310_). NOR2: id_load =
+       NOR(_25861_, load_n). OAI21: id_high_n = NAND(id_load, _24312_).
+       AOI21: id_read = NOR(id_address_n, id_high_n). BUFx12f: drives
+       id_read to the bits. XOR2: STATUS bit 4, XOR(its D net,
+       status_bit).
    * - corner_03
      - 55.9 um
-     - AOI21: id_low = !a0 & !a1. NOR2: id_middle = a2 & !a3. NAND2:
-       id_address_n. OAI21: status_select = !(_24339_ & taken). XOR2:
+     - AOI21: id_low = NOR(_24316_, _24313_). NOR2: id_middle =
+       NOR(_05479_, _24604_). NAND2: id_address_n = NAND(id_low,
+       id_middle). OAI21: status_select = NAND(_24339_, net14600). XOR2:
        bit 8.
    * - corner_14
      - 71.7 um
-     - SDFHx1: drop_seen. INVx2: drop_seen from QN. AOI21: hold_n =
-       !((drop_seen & !clear_or_reset) | drop). NOR2: next state =
-       !core_reset & !hold_n. XOR2: bit 17.
+     - SDFHx1: the drop_seen register, QN = !drop_seen. INVx2:
+       drop_seen from QN. AOI21: hold_n = !((drop_seen & _24490_) |
+       net18991). NOR2: next state = NOR(net13652, hold_n). XOR2: bit 17.
    * - corner_02
      - 83.2 um
-     - AOI21: status_bit = !status_select & drop_seen. NOR2 and INVx2:
-       bit 20. XOR2: bit 22.
+     - AOI21: status_bit = NOR(status_select, QN of the register). NOR2
+       and INVx2: bit 20. XOR2: bit 22.
    * - corner_13
      - 99.1 um
      - NOR2 and INVx2: bit 24. XOR2: bit 28.
@@ -820,8 +862,10 @@ to the cluster's middle.
      - 114.8 um
      - XOR2: bit 1.
 
-That is 25 spares in seven clusters: 7 XOR2, 4 AOI21, 4 NOR2, 3 NAND2,
-2 OAI21, 3 INVx2, 1 BUFx12f and 1 SDFHx1. A first draft took the nearest
+For a bit, XOR(its D net, id_read) replaces its D net on the flop, or
+NOR2 and INVx2 make OR(its D net, id_read). That is 25 spares in seven
+clusters: 7 XOR2, 4 AOI21, 5 NOR2, 2 NAND2, 2 OAI21, 3 INVx2, 1 BUFx12f
+and 1 SDFHx1. A first draft took the nearest
 free spare of a plain NAND2, NOR2 or XOR2 for each gate, in nine clusters.
 It put an XOR2 145 um from its flop, whose 19 fF gave 316 ps of slew at
 SS and -27 ps of setup, and strung the id_read gates across four clusters.
@@ -860,9 +904,13 @@ the register tree keep their wires outside the joined leaf, so every
 engine's arrival and the register skew must stay within 1 ps of release
 1.1's at SS and FF (make eco-clock-check).
 
-The targets of the ECO's own sign-off are cells_added, cells_removed,
-cells_moved and cells_resized of 0, and nets_rerouted of at most 112,
-twice the 56 nets that the plan reconnects.
+The ECO's own sign-off configuration includes the top's locked limits
+unchanged. Its [frozen] table starts from release 1.1's final top
+(build/qrd/6_final.def, commit a1751a9) and keeps the base layers, the
+ports, the pins, their order and the outline, and every shape on M8, M9
+and their vias V7 and V8. Its own targets are cells_added,
+cells_removed, cells_moved and cells_resized of 0, and nets_rerouted of
+at most 112, twice the 56 nets that the plan reconnects.
 
 Timing of the patch
 ~~~~~~~~~~~~~~~~~~~
