@@ -48,6 +48,7 @@ include tests/probes/probes.mk
 -include flow/handoff/handoff.mk
 -include flow/handoff/bist.mk
 -include flow/handoff/spares.mk
+-include flow/eco.mk
 
 # CI STEPS
 # Flow steps that flow/flow.mk does not define fail, so that CI notices.
