@@ -49,6 +49,49 @@ module fakeram_256x128 (
     end
   end
 
+  // FILLS
+  // fill_opened is the fill_epoch in which the present fill began, -1 when
+  // no fill is open.
+  bit filled [0:sram_fault_pkg::FILL_WORDS-1];
+  int filled_count = 0;
+  int fill_opened = -1;
+
+  function automatic void fill_error(string text);
+    sram_fault_pkg::fill_errors++;
+    sram_fault_pkg::fill_error_text = $sformatf("SRAM %0d (engine %0d bank %0d) %s",
+                                                macro_id, macro_id / 2, macro_id % 2, text);
+  endfunction
+
+  function automatic void check_fill();
+    bit open;
+    if (sram_fault_pkg::bist_window) begin
+      fill_opened = -1;
+      return;
+    end
+    if (we_in === 1'b1 && addr_in == 8'd0) begin
+      for (int i = 0; i < sram_fault_pkg::FILL_WORDS; i++) filled[i] = 1'b0;
+      filled_count = 0;
+      fill_opened = sram_fault_pkg::fill_epoch;
+    end
+    open = fill_opened == sram_fault_pkg::fill_epoch;
+    if (we_in === 1'b1) begin
+      if (int'(addr_in) >= sram_fault_pkg::FILL_WORDS) begin
+        fill_error($sformatf("written at address %0d, above the anchor words", addr_in));
+      end else if (!open) begin
+        fill_error($sformatf("written at address %0d with no start word since the last reset", addr_in));
+      end else if (!filled[addr_in]) begin
+        filled[addr_in] = 1'b1;
+        filled_count++;
+      end
+    end else begin
+      sram_fault_pkg::fill_reads++;
+      if (!open || filled_count != sram_fault_pkg::FILL_WORDS) begin
+        fill_error($sformatf("read at address %0d while %0d of the %0d words of its slot are written",
+                             addr_in, open ? filled_count : 0, sram_fault_pkg::FILL_WORDS));
+      end
+    end
+  endfunction
+
   // CHECKS AND OBSERVATION
   // Reads of words never written since the testbench turned the check on,
   // and the write data while the testbench watches it.
@@ -68,6 +111,9 @@ module fakeram_256x128 (
             "SRAM %0d (engine %0d bank %0d) read at address %0d, which was never written",
             macro_id, macro_id / 2, macro_id % 2, addr_in);
       end
+    end
+    if (sram_fault_pkg::check_fills && ce_in === 1'b1) begin
+      check_fill();
     end
     if (sram_fault_pkg::watch_write_data && macro_id >= 0 && macro_id < 16
         && sram_fault_pkg::write_data[macro_id] !== wd_in) begin

@@ -249,6 +249,9 @@ module qrd_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
+    if (sram_fault_pkg::check_fills && results_seen > 0 && sram_fault_pkg::fill_reads == 0) begin
+      fail("the SRAM model judged no read for the fill check");
+    end
     $display("RUN %s: %0d vectors accepted, %0d results, %0d drops expected, %0d errors, cycle %0d",
              test, vectors_accepted, results_seen, drops_expected, errors, cycle);
     if (errors == 0) $display("BENCH PASS");
@@ -637,6 +640,20 @@ module qrd_tb;
     end
   end
 
+  // It also checks that a bank is read only once its slot is written whole.
+  int sram_fill_errors_seen = 0;
+
+  always @(posedge rst_n) begin
+    sram_fault_pkg::fill_epoch++;
+  end
+
+  always @(negedge clk) begin
+    if (sram_fault_pkg::check_fills && sram_fault_pkg::fill_errors != sram_fill_errors_seen) begin
+      sram_fill_errors_seen = sram_fault_pkg::fill_errors;
+      fail(sram_fault_pkg::fill_error_text);
+    end
+  end
+
   task automatic power_on();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -649,6 +666,9 @@ module qrd_tb;
     sram_fault_pkg::read_errors = 0;
     sram_read_errors_seen = 0;
     sram_fault_pkg::check_reads = 1'b1;
+    sram_fault_pkg::fill_errors = 0;
+    sram_fill_errors_seen = 0;
+    sram_fault_pkg::check_fills = !$test$plusargs("no_fill_check");
   endtask
 
   // WATCHDOG
@@ -707,6 +727,7 @@ module qrd_tb;
       end
     end
     if (est_ready !== 1'b1) fail($sformatf("%s: est_ready stays low", what));
+    sram_fault_pkg::bist_window = 1'b0;
     closed_cycles = cycle - fall;
     repeat (4) @(negedge reg_clk);
   endtask
@@ -737,6 +758,7 @@ module qrd_tb;
 
   // Writes the BIST start and checks that the run began.
   task automatic start_bist(string what);
+    sram_fault_pkg::bist_window = 1'b1;
     reg_write_register(REG_CONTROL, 32'h1);
     if (est_ready !== 1'b0 || rx_ready !== 1'b0) begin
       fail($sformatf("%s: est_ready %b rx_ready %b after an accepted BIST start", what, est_ready, rx_ready));
@@ -1232,6 +1254,7 @@ module qrd_tb;
 
     // core reset once a BIST start has run, and again while one is still
     // crossing: neither may run after the reset
+    sram_fault_pkg::bist_window = 1'b1;
     for (int crossing = 0; crossing < 2; crossing++) begin
       fork
         reg_access(1'b1, REG_CONTROL, 32'h1, data, ok);
@@ -1258,6 +1281,7 @@ module qrd_tb;
       if (!ok) fail("BIST start across the core reset gave no acknowledge");
       expect_status(32'h1, 32'hf, "STATUS after the core reset with a BIST start pending");
     end
+    sram_fault_pkg::bist_window = 1'b0;
     send_vector_segment(4);
     check_dropped("drops after the core reset");
 

@@ -16,6 +16,22 @@ package sram_fault_pkg;
   int    read_errors = 0;
   string read_error_text = "";
 
+  // FILL CHECK
+  // Outside BIST a bank holds the 245 anchor words of one slot at addresses
+  // 0 to 244, and only the start word writes address 0. A vector may read a
+  // bank only once every word of its fill has been written, after the last
+  // core reset. The testbench counts the core reset releases in fill_epoch
+  // and sets bist_window from a BIST start it writes until the run has
+  // ended, where writes close the fill and reads are not judged.
+  localparam int FILL_WORDS = 245;
+
+  bit    check_fills = 1'b0;
+  bit    bist_window = 1'b0;
+  int    fill_epoch = 0;
+  int    fill_errors = 0;
+  int    fill_reads = 0;        // reads judged
+  string fill_error_text = "";
+
   // WRITE DATA
   // While watch_write_data is set, the write data pins of each SRAM at the
   // last rising clk edge, and how often they changed. In scan_mode the read
