@@ -58,9 +58,15 @@ build/qrd_engine/1_synth.v: $(call content,$(ENGINE_RTL) $(ENGINE_SDC) tools/syn
 	$(call synthesize,qrd_engine,$@,$(SLOW_LIBS) $(SRAM_LIB),$(ENGINE_SDC),$(ENGINE_RTL),,rst_n)
 
 # The engine is a black box with its ports alone, so paths through its pins
-# are timed against the default guesses for a box.
-build/qrd/1_synth.v: $(call content,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk)
-	$(call synthesize,qrd,$@,$(SLOW_LIBS) $(SRAM_LIB),$(TOP_SDC),$(TOP_RTL),qrd_engine,rst_n reg_rst_n)
+# are timed against the default guesses for a box. Release 1.2's patched top
+# takes the same rule with its own folder and files.
+# $(call top_synthesis,FOLDER,FILES)
+define top_synthesis
+$(1)/1_synth.v: $$(call content,$(2) $$(TOP_SDC) tools/synth.tcl tools/tools.mk)
+	$$(call synthesize,qrd,$$@,$$(SLOW_LIBS) $$(SRAM_LIB),$$(TOP_SDC),$(2),qrd_engine,rst_n reg_rst_n)
+endef
+
+$(eval $(call top_synthesis,build/qrd,$(TOP_RTL)))
 
 # EQUIVALENCE
 # The checker refuses paths through a link and inputs in its own folder, so
@@ -79,21 +85,32 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-$(ENGINE_EQUIV_DIR)/pass: $(ENGINE_PLACED_NETLIST) build/qrd_engine/1_synth.v \
-                          tools/eqcheck/qrd_engine.yaml tools/strip_ports.py
-	rm -rf $(@D)
-	mkdir -p $(@D)/in
-	$(SYNTH_EXE) ref --top qrd_engine $(addprefix --lib ,$(SLOW_LIBS) $(SRAM_LIB)) \
-	  --remove-port scan_out -o $(@D)/in/ref.v $(ENGINE_RTL) >$(@D)/ref.log 2>&1 \
-	  || { tail -n 30 $(@D)/ref.log; exit 1; }
-	python3 tools/strip_ports.py scan_out <$(ENGINE_PLACED_NETLIST) >$(@D)/in/net.v
-	cp -r build/qrd_engine/synth/stages $(@D)/in/stages
-	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' \
-	    -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
-	    tools/eqcheck/qrd_engine.yaml >$(@D)/job.yaml
-	cd $$(realpath $(@D)) && $(EQUIV) --config job.yaml >equiv.log 2>&1; \
-	  status=$$?; tail -n 3 equiv.log; test $$status -eq 0
-	touch $@
+# $(call equivalence,FOLDER,TOP,NETLIST,SYNTHESIS,RTL,BLACKBOXES) proves the
+# netlist equal to the RTL, with the stages of the synthesis run that wrote
+# SYNTHESIS as hints and tools/eqcheck/TOP.yaml as the job. FOLDER.sha keeps
+# the checksums of the inputs, so that the proof reruns when they point at
+# other files.
+define equivalence
+$(1).sha: final-netlists $(3) $(4)
+	$$(call netlist_sums,$(3) $(4) $(5))
+
+$(1)/pass: $(1).sha tools/eqcheck/$(2).yaml tools/strip_ports.py
+	rm -rf $$(@D)
+	mkdir -p $$(@D)/in
+	$$(SYNTH_EXE) ref --top $(2) $$(addprefix --lib ,$$(SLOW_LIBS) $$(SRAM_LIB)) $(addprefix --blackbox ,$(6)) \
+	  --remove-port scan_out -o $$(@D)/in/ref.v $(5) >$$(@D)/ref.log 2>&1 \
+	  || { tail -n 30 $$(@D)/ref.log; exit 1; }
+	python3 tools/strip_ports.py scan_out <$(3) >$$(@D)/in/net.v
+	cp -r $(dir $(4))synth/stages $$(@D)/in/stages
+	sed -e 's|@LIBS@|$$(subst $$(space),$$(comma) ,$$(strip $$(EQUIV_LIBS)))|' \
+	    -e 's|@WALL@|$$(EQUIV_WALL_S)|' -e 's|@THREADS@|$$(THREADS)|' \
+	    tools/eqcheck/$(2).yaml >$$(@D)/job.yaml
+	cd $$$$(realpath $$(@D)) && $$(EQUIV) --config job.yaml >equiv.log 2>&1; \
+	  status=$$$$?; tail -n 3 equiv.log; test $$$$status -eq 0
+	touch $$@
+endef
+
+$(eval $(call equivalence,$(ENGINE_EQUIV_DIR),qrd_engine,$(ENGINE_PLACED_NETLIST),build/qrd_engine/1_synth.v,$(ENGINE_RTL)))
 
 # SIMULATION
 # make sim PLUSARGS='+test=workload' runs one test of the top testbench.
@@ -153,11 +170,14 @@ $(SCAN_DIR)/qrd_engine/pass: $(SCAN_DIR)/qrd_engine/netlists.sha $(SCAN_BENCH) t
 $(SCAN_DIR)/qrd/pass: $(SCAN_DIR)/qrd/netlists.sha $(SCAN_BENCH) tests/scan/qrd_scan_tb.sv
 	@rm -f $@
 	python3 tests/scan/scan_plan.py qrd --netlist $(CHECK_TOP)/6_final.v --chains $(CHECK_TOP)/scan_chains.csv \
-	  --engine-netlist $(CHECK_ENGINE)/6_final.v --engine-chains $(CHECK_ENGINE)/scan_chains.csv --out $(@D)
+	  --engine-netlist $(CHECK_ENGINE)/6_final.v --engine-chains $(CHECK_ENGINE)/scan_chains.csv --out $(@D) \
+	  $(if $(wildcard $(CHECK_TOP)/eco_spares.csv),--used-spares $(CHECK_TOP)/eco_spares.csv)
 	$(call scan_shift,qrd)
 	touch $@
 
 scan-shift: $(SCAN_DIR)/qrd_engine/pass $(SCAN_DIR)/qrd/pass
+
+scan-shift-top: $(SCAN_DIR)/qrd/pass
 
 # SCAN SHIFT ON A BROKEN COPY
 # Engine chains 0 and 2 trade their links at position 300. Both keep their
@@ -211,16 +231,19 @@ scan-plan-broken:
 	  echo "the scan plan did not catch the spare flop in a chain"; exit 1; \
 	fi
 
-.PHONY: scan-shift scan-shift-broken scan-plan-broken final-netlists
+.PHONY: scan-shift scan-shift-top scan-shift-broken scan-plan-broken final-netlists
 # FOUR-STATE RESET CHECK
 # Every flop and memory starts unknown and the data inputs stay unknown.
 # Both resets are applied and released, and the run fails when a handshake
 # output of the top or of an engine is still unknown after that.
-RESET_X_DIR := build/reset_x
+# RESET_X_RTL and RESET_X_LIST can name a patched copy of the sources.
+RESET_X_DIR  := build/reset_x
+RESET_X_RTL  ?= $(TOP_RTL)
+RESET_X_LIST ?= tests/reset_x/reset_x_tb.f
 
-reset-x: $(TOP_RTL) tests/reset_x/reset_x_tb.sv tests/reset_x/reset_x_tb.f
+reset-x: $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv $(RESET_X_LIST)
 	@mkdir -p $(RESET_X_DIR)
-	@$(SIM) -f tests/reset_x/reset_x_tb.f --top reset_x_tb >$(RESET_X_DIR)/sim.log 2>&1; \
+	@$(SIM) -f $(RESET_X_LIST) --top reset_x_tb >$(RESET_X_DIR)/sim.log 2>&1; \
 	status=$$?; grep -E '^(RESET_X|ERROR|FATAL)' $(RESET_X_DIR)/sim.log || tail -n 20 $(RESET_X_DIR)/sim.log; \
 	test $$status -eq 0 && grep -q '^RESET_X PASS' $(RESET_X_DIR)/sim.log
 
@@ -248,8 +271,9 @@ reset-x-broken:
 # Contention-free latency of each engine's results through the gather, read
 # by the target check (flow/checks/targets.py).
 LATENCY_LOG := build/checks/latency/latency.log
+LATENCY_RTL ?= rtl/top/gather.sv rtl/top/gather_final.sv rtl/top/merge_node.sv
 
-$(LATENCY_LOG): flow/checks/latency_tb.sv rtl/top/gather.sv rtl/top/gather_final.sv rtl/top/merge_node.sv
+$(LATENCY_LOG): flow/checks/latency_tb.sv $(LATENCY_RTL)
 	@mkdir -p $(@D)
 	@$(SIM) --top latency_tb --seed 1 $^ >$@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
 	@mv $@.new $@
