@@ -10,14 +10,18 @@ CHECK_OUT    := build/checks
 CHECK_LEVELS  = --engine $(CHECK_ENGINE) --top $(CHECK_TOP)
 BROKEN       := $(CHECK_OUT)/broken
 
-# The IR split reads the sign-off reports of make signoff's own run.
-TARGET_SIGNOFF ?= $(SIGNOFF_OUT)
+# The IR split reads the sign-off reports of make signoff's own run. The
+# top's run and the gather's RTL can be those of the patched top.
+TARGET_SIGNOFF     ?= $(SIGNOFF_OUT)
+TARGET_TOP_SIGNOFF ?= $(TARGET_SIGNOFF)/qrd
+TARGET_RTL         ?= rtl/top
 
 flat-timing:
 	python3 flow/checks/flat_timing.py $(CHECK_LEVELS) --out $(CHECK_OUT)/flat --table $(CHECK_OUT)/flat_timing.txt
 
 targets: $(LATENCY_LOG)
-	python3 flow/checks/targets.py $(CHECK_LEVELS) --signoff $(TARGET_SIGNOFF) --flat $(CHECK_OUT)/flat --latency-log $(LATENCY_LOG)
+	python3 flow/checks/targets.py $(CHECK_LEVELS) --signoff $(TARGET_SIGNOFF) --top-signoff $(TARGET_TOP_SIGNOFF) \
+	  --rtl $(TARGET_RTL) --flat $(CHECK_OUT)/flat --latency-log $(LATENCY_LOG)
 
 # The top's static IR drop from the sign-off run, with the worst spot of each
 # net marked.

@@ -333,10 +333,10 @@ def check_latency(rtl, log, stamps):
 
 # IR DROP
 # Each level's sign-off run gives the drop of every rail, of the same layout.
-def check_ir(signoff, layouts):
+def check_ir(runs, layouts):
     drops = {}
     for level, layout in layouts.items():
-        path = os.path.join(signoff, level, "report.json")
+        path = os.path.join(runs[level], "report.json")
         try:
             report = json.loads(read_text(path))
         except ValueError:
@@ -371,6 +371,7 @@ def main():
     parser.add_argument("--top", default="build/qrd", help="top results: 6_final.def, scan_chains.csv")
     parser.add_argument("--flat", default="build/checks/flat", help="flat timing sessions")
     parser.add_argument("--signoff", default="build/signoff", help="sign-off output folder")
+    parser.add_argument("--top-signoff", help="the top's sign-off run, if not SIGNOFF/qrd")
     parser.add_argument("--rtl", default="rtl/top", help="folder of the gather's RTL")
     parser.add_argument("--latency-log", default="build/checks/latency/latency.log",
                         help="log of the gather simulation (make latency-sim)")
@@ -378,6 +379,8 @@ def main():
     args = parser.parse_args()
 
     engine, top = os.path.join(ROOT, args.engine), os.path.join(ROOT, args.top)
+    runs = {"qrd_engine": os.path.join(ROOT, args.signoff, "qrd_engine"),
+            "qrd": os.path.join(ROOT, args.top_signoff or os.path.join(args.signoff, "qrd"))}
     layouts = {"qrd_engine": os.path.join(engine, "6_final.def"), "qrd": os.path.join(top, "6_final.def")}
     for level, path in layouts.items():
         stamp = time.ctime(os.path.getmtime(path)) if os.path.exists(path) else "missing"
@@ -398,7 +401,7 @@ def main():
          lambda m: check_latency(os.path.join(ROOT, args.rtl), os.path.join(ROOT, args.latency_log),
                                  os.path.join(ROOT, args.stamps))),
         ("IR drop", IR_LIMIT,
-         lambda m: check_ir(os.path.join(ROOT, args.signoff), layouts)),
+         lambda m: check_ir(runs, layouts)),
         ("spares", "the plan of each level's config.tcl, fixed", lambda m: check_spares(layouts, m)),  # SPARES
     ]
     counts = collections.Counter()

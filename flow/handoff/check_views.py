@@ -9,6 +9,14 @@ import re
 import sys
 
 LEVELS = ['qrd_engine', 'qrd']
+TABLES = {
+    'chain_map.csv': ('chain_map.py', ['level', 'chain', 'clock', 'scan_in', 'scan_out', 'length', 'position',
+                                       'instance', 'through']),
+    'spare_map.csv': ('spare_map.py', ['level', 'region', 'cluster', 'instance', 'cell', 'x_um', 'y_um',
+                                       'orientation', 'state', 'drives', 'inputs']),
+    'budgets.csv': ('budgets.py', ['level', 'mode', 'corner', 'ports', 'direction', 'clock', 'check', 'budget_ns',
+                                   'limit_ns', 'limit_from', 'slack_ns', 'found', 'port_path_ns', 'worst_path']),
+}
 CORNERS = ['SS', 'TT', 'FF']
 MODES = ['func', 'bist', 'shift']
 BLOCKS = {'qrd': ['qrd_engine'], 'qrd_engine': []}
@@ -157,33 +165,33 @@ def check_read(path, report, key):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('folder')
+    parser.add_argument('--level', nargs=2, action='append', metavar=('FOLDER', 'LEVEL'),
+                        help='the views of LEVEL in FOLDER; both levels in their own folders by default')
+    parser.add_argument('--table', action='append', help='a table, by default each of the three in the folder')
     parser.add_argument('--read', nargs=3, action='append', default=[], metavar=('FILE', 'REPORT', 'KEY'))
     args = parser.parse_args()
 
     checks = []
-    for level in LEVELS:
-        folder = os.path.join(args.folder, level)
-        netlist = os.path.join(folder, f'{level}.v')
-        checks.append((f'{level}/{level}.v', lambda path, level=level: check_netlist(path, level)))
-        checks.append((f'{level}/{level}.gds', lambda path, level=level: check_gds(path, level, notes)))
-        checks.append((f'{level}/{level}.lef', lambda path, level=level, netlist=netlist:
+    for place, level in args.level or [(level, level) for level in LEVELS]:
+        if level not in LEVELS:
+            parser.error(f'unknown level {level}')
+        netlist = os.path.join(args.folder, place, f'{level}.v')
+        checks.append((f'{place}/{level}.v', lambda path, level=level: check_netlist(path, level)))
+        checks.append((f'{place}/{level}.gds', lambda path, level=level: check_gds(path, level, notes)))
+        checks.append((f'{place}/{level}.lef', lambda path, level=level, netlist=netlist:
                        check_lef(path, level, ports(netlist))))
         for corner in CORNERS:
-            checks.append((f'{level}/{level}_{corner}.lib', lambda path, level=level, corner=corner, netlist=netlist:
+            checks.append((f'{place}/{level}_{corner}.lib', lambda path, level=level, corner=corner, netlist=netlist:
                            check_lib(path, level, corner, ports(netlist))))
-            checks.append((f'{level}/{level}_{corner}.spef', lambda path, level=level: check_spef(path, level)))
+            checks.append((f'{place}/{level}_{corner}.spef', lambda path, level=level: check_spef(path, level)))
         for mode in MODES:
-            checks.append((f'{level}/{level}_{mode}.sdc', lambda path, level=level, mode=mode:
+            checks.append((f'{place}/{level}_{mode}.sdc', lambda path, level=level, mode=mode:
                            check_sdc(path, level, mode)))
-    checks.append(('chain_map.csv', lambda path: check_csv(
-        path, 'chain_map.py', ['level', 'chain', 'clock', 'scan_in', 'scan_out', 'length', 'position', 'instance',
-                               'through'])))
-    checks.append(('spare_map.csv', lambda path: check_csv(
-        path, 'spare_map.py', ['level', 'region', 'cluster', 'instance', 'cell', 'x_um', 'y_um', 'orientation',
-                               'state'])))
-    checks.append(('budgets.csv', lambda path: check_csv(
-        path, 'budgets.py', ['level', 'mode', 'corner', 'ports', 'direction', 'clock', 'check', 'budget_ns',
-                             'limit_ns', 'limit_from', 'slack_ns', 'found', 'port_path_ns', 'worst_path'])))
+    for table in args.table or list(TABLES):
+        if os.path.basename(table) not in TABLES:
+            parser.error(f'unknown table {table}')
+        script, columns = TABLES[os.path.basename(table)]
+        checks.append((table, lambda path, script=script, columns=columns: check_csv(path, script, columns)))
 
     notes = []
     failed = 0

@@ -3,26 +3,30 @@
 # or written from the routed levels and from the make signoff run. No rule
 # here names a layout file as a prerequisite, so that make handoff never
 # starts a layout stage. Every view is therefore written afresh on each run.
-# The four folders can point at a frozen copy of the levels.
+# The folders can point at a frozen copy of the levels. Release 1.2's top,
+# changed in metal alone, has a folder of its own, qrd_eco.
 HANDOFF_ENGINE         ?= $(qrd_engine_DIR)
 HANDOFF_TOP            ?= $(qrd_DIR)
+HANDOFF_ECO            ?= $(ECO_DIR)
 HANDOFF_SIGNOFF        ?= $(SIGNOFF_OUT)
 HANDOFF_ENGINE_SIGNOFF ?= $(HANDOFF_SIGNOFF)/qrd_engine
 HANDOFF_TOP_SIGNOFF    ?= $(HANDOFF_SIGNOFF)/qrd
+HANDOFF_ECO_SIGNOFF    ?= $(HANDOFF_SIGNOFF)/qrd_eco
 
 HANDOFF         := build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func bist shift
 HANDOFF_LEFS     = $(CELL_LEFS) $(SRAM_LEF) $(HANDOFF_ENGINE)/view/qrd_engine.lef
 
-handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+# $(call handoff_views,FOLDER,LEVEL)
+handoff_views = $(addprefix $(HANDOFF)/$(1)/$(2),.gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
-HANDOFF_VIEWS = $(call handoff_views,qrd_engine) $(call handoff_views,qrd) $(HANDOFF)/chain_map.csv $(HANDOFF)/budgets.csv \
-                $(HANDOFF)/spare_map.csv
+HANDOFF_VIEWS = $(call handoff_views,qrd_engine,qrd_engine) $(call handoff_views,qrd,qrd) $(HANDOFF)/chain_map.csv \
+                $(HANDOFF)/budgets.csv $(HANDOFF)/spare_map.csv $(call handoff_views,qrd_eco,qrd) $(HANDOFF)/qrd_eco/spare_map.csv
 
 # LAYOUT SESSIONS
-# $(call handoff_env,LEVEL,CORNER)
-handoff_env = DESIGN=$(1) RESULTS=$(if $(filter qrd,$(1)),$(HANDOFF_TOP),$(HANDOFF_ENGINE)) FLOW_DIR=flow \
+# $(call handoff_env,LEVEL,CORNER[,FOLDER])
+handoff_env = DESIGN=$(1) RESULTS=$(or $(3),$(if $(filter qrd,$(1)),$(HANDOFF_TOP),$(HANDOFF_ENGINE))) FLOW_DIR=flow \
   PLATFORM_DIR=$(PLATFORM_DIR) SDC=flow/constraints/$(1).sdc \
   LIBS='$(strip $(call corner_libs,$(2)) $(SRAM_LIB) $(if $(filter qrd,$(1)),$(HANDOFF_ENGINE)/view/qrd_engine_$(2).lib))'
 
@@ -34,7 +38,7 @@ define handoff_step
 endef
 
 handoff-folders:
-	@mkdir -p $(HANDOFF)/qrd_engine $(HANDOFF)/qrd $(HANDOFF)/logs $(HANDOFF)/work
+	@mkdir -p $(HANDOFF)/qrd_engine $(HANDOFF)/qrd $(HANDOFF)/qrd_eco $(HANDOFF)/logs $(HANDOFF)/work
 
 # BOTH LEVELS
 # Layout, netlist, the sign-off extraction of each corner, and the
@@ -42,26 +46,29 @@ handoff-folders:
 # The folders are named here and expanded only when a recipe runs.
 handoff_layout_qrd_engine   = $(HANDOFF_ENGINE)
 handoff_layout_qrd          = $(HANDOFF_TOP)
+handoff_layout_qrd_eco      = $(HANDOFF_ECO)
 handoff_signoff_qrd_engine  = $(HANDOFF_ENGINE_SIGNOFF)
 handoff_signoff_qrd         = $(HANDOFF_TOP_SIGNOFF)
+handoff_signoff_qrd_eco     = $(HANDOFF_ECO_SIGNOFF)
 
-# $(call handoff_level,LEVEL)
+# $(call handoff_level,FOLDER,LEVEL)
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: handoff-folders
+$(HANDOFF)/$(1)/$(2).gds: handoff-folders
 	cp $$(handoff_layout_$(1))/6_final.gds $$@
 
-$(HANDOFF)/$(1)/$(1).v: handoff-folders
+$(HANDOFF)/$(1)/$(2).v: handoff-folders
 	cp $$(handoff_layout_$(1))/6_final.v $$@
 
-$(HANDOFF)/$(1)/$(1)_%.spef: handoff-folders
+$(HANDOFF)/$(1)/$(2)_%.spef: handoff-folders
 	cp $$(handoff_signoff_$(1))/parasitics/$$*.spef $$@
 
-$(HANDOFF)/$(1)/$(1)_%.sdc: handoff-folders
-	$$(call handoff_step,$(1)_$$*_sdc,flow/handoff/mode_sdc.tcl,$$(call handoff_env,$(1),SS) MODE=$$*,$$@)
+$(HANDOFF)/$(1)/$(2)_%.sdc: handoff-folders
+	$$(call handoff_step,$(1)_$$*_sdc,flow/handoff/mode_sdc.tcl,$$(call handoff_env,$(2),SS,$$(handoff_layout_$(1))) MODE=$$*,$$@)
 endef
 
-$(eval $(call handoff_level,qrd_engine))
-$(eval $(call handoff_level,qrd))
+$(eval $(call handoff_level,qrd_engine,qrd_engine))
+$(eval $(call handoff_level,qrd,qrd))
+$(eval $(call handoff_level,qrd_eco,qrd))
 
 # ENGINE ABSTRACT
 # The very files that the top's sign-off read, which the check confirms.
@@ -72,12 +79,18 @@ $(HANDOFF)/qrd_engine/qrd_engine_%.lib: handoff-folders
 	cp $(HANDOFF_ENGINE)/view/qrd_engine_$*.lib $@
 
 # TOP ABSTRACT
-$(HANDOFF)/qrd/qrd.lef: handoff-folders
-	$(call handoff_step,qrd_lef,flow/handoff/top_views.tcl,$(call handoff_env,qrd,SS) VIEW=lef,$@)
+# $(call top_abstract,FOLDER)
+define top_abstract
+$(HANDOFF)/$(1)/qrd.lef: handoff-folders
+	$$(call handoff_step,$(1)_lef,flow/handoff/top_views.tcl,$$(call handoff_env,qrd,SS,$$(handoff_layout_$(1))) VIEW=lef,$$@)
 
-$(HANDOFF)/qrd/qrd_%.lib: handoff-folders
-	$(call handoff_step,qrd_$*_lib,flow/handoff/top_views.tcl,$(call handoff_env,qrd,$*) VIEW=lib CORNER=$* \
-	  VIEW_SDC=$(HANDOFF)/work/qrd_$*.sdc,$@)
+$(HANDOFF)/$(1)/qrd_%.lib: handoff-folders
+	$$(call handoff_step,$(1)_$$*_lib,flow/handoff/top_views.tcl,$$(call handoff_env,qrd,$$*,$$(handoff_layout_$(1))) \
+	  VIEW=lib CORNER=$$* VIEW_SDC=$(HANDOFF)/work/$(1)_$$*.sdc,$$@)
+endef
+
+$(eval $(call top_abstract,qrd))
+$(eval $(call top_abstract,qrd_eco))
 
 # CHAIN MAP AND BUDGETS
 # The committed copies in doc/ follow each run that passes.
@@ -99,12 +112,18 @@ $(HANDOFF)/spare_map.csv: handoff-folders
 	python3 flow/handoff/spare_map.py --level qrd_engine $(HANDOFF_ENGINE) --level qrd $(HANDOFF_TOP) --out $@
 	cp $@ doc/spare_map.csv
 
+# Release 1.2's top keeps release 1.1's placement, and each spare that the
+# change used carries its nets.
+$(HANDOFF)/qrd_eco/spare_map.csv: handoff-folders
+	python3 flow/handoff/spare_map.py --level qrd $(HANDOFF_ECO) --placed qrd $(HANDOFF_TOP) --out $@
+
 # VIEW CHECK
 # Each copied file must be the one that sign-off judged, under the name
 # that signoff/qrd.toml and qrd_engine.toml give it. The netlists stand or
 # fall with the DEF written beside them.
 HANDOFF_TOP_REPORT    = $(HANDOFF_TOP_SIGNOFF)/report.json
 HANDOFF_ENGINE_REPORT = $(HANDOFF_ENGINE_SIGNOFF)/report.json
+HANDOFF_ECO_REPORT    = $(HANDOFF_ECO_SIGNOFF)/report.json
 HANDOFF_READ  = --read $(HANDOFF)/qrd/qrd.gds $(HANDOFF_TOP_REPORT) build/qrd/6_final.gds \
   --read $(HANDOFF_TOP)/6_final.def $(HANDOFF_TOP_REPORT) build/qrd/6_final.def \
   --read $(HANDOFF)/qrd_engine/qrd_engine.gds $(HANDOFF_TOP_REPORT) build/qrd_engine/6_final.gds \
@@ -113,8 +132,19 @@ HANDOFF_READ  = --read $(HANDOFF)/qrd/qrd.gds $(HANDOFF_TOP_REPORT) build/qrd/6_
   $(foreach corner,$(HANDOFF_CORNERS),--read $(HANDOFF)/qrd_engine/qrd_engine_$(corner).lib $(HANDOFF_TOP_REPORT) \
     build/qrd_engine/view/qrd_engine_$(corner).lib)
 
+# Release 1.2's top read the same engine views as release 1.1's.
+HANDOFF_ECO_READ = --read $(HANDOFF)/qrd_eco/qrd.gds $(HANDOFF_ECO_REPORT) build/qrd_eco/6_final.gds \
+  --read $(HANDOFF_ECO)/6_final.def $(HANDOFF_ECO_REPORT) build/qrd_eco/6_final.def \
+  --read $(HANDOFF)/qrd_engine/qrd_engine.gds $(HANDOFF_ECO_REPORT) build/qrd_engine/6_final.gds \
+  --read $(HANDOFF)/qrd_engine/qrd_engine.lef $(HANDOFF_ECO_REPORT) build/qrd_engine/view/qrd_engine.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),--read $(HANDOFF)/qrd_engine/qrd_engine_$(corner).lib $(HANDOFF_ECO_REPORT) \
+    build/qrd_engine/view/qrd_engine_$(corner).lib)
+HANDOFF_CHECKED = --level qrd_engine qrd_engine --level qrd qrd --level qrd_eco qrd \
+  --table chain_map.csv --table spare_map.csv --table budgets.csv --table qrd_eco/spare_map.csv
+
 handoff: $(HANDOFF_VIEWS)
-	@python3 flow/handoff/check_views.py $(HANDOFF) $(HANDOFF_READ) >$(HANDOFF)/check.txt; \
+	@python3 flow/handoff/check_views.py $(HANDOFF) $(HANDOFF_CHECKED) $(HANDOFF_READ) $(HANDOFF_ECO_READ) \
+	  >$(HANDOFF)/check.txt; \
 	status=$$?; cat $(HANDOFF)/check.txt; exit $$status
 
 # CHECKS ON BROKEN COPIES

@@ -61,7 +61,9 @@ def read_chains(path):
 # Every scan flop of a netlist must stand in a chain of its map, but the
 # spare flops, which the layout adds after the chains are stitched, tie low
 # and leave out of every chain (flow/scripts/spares.tcl). They are told
-# apart by the prefix that the level's config.tcl gives its spares.
+# apart by the prefix that the level's config.tcl gives its spares. A metal
+# ECO may put a spare flop to use, and its list of used spares names those,
+# which then count as the level's own flops.
 def spare_prefix(repository, level):
     config = repository / "flow" / level / "config.tcl"
     match = SPARE_PREFIX.search(config.read_text()) if config.is_file() else None
@@ -73,9 +75,16 @@ def chained_instances(path):
         return {row["instance"].replace("\\", "") for row in csv.DictReader(stream)}
 
 
-def check_flops(text, netlist, chain_map, prefix):
+def used_spares(path):
+    if path is None:
+        return set()
+    with path.open(newline="") as stream:
+        return {row["instance"] for row in csv.DictReader(stream)}
+
+
+def check_flops(text, netlist, chain_map, prefix, used=frozenset()):
     flops = {name[1:] if name.startswith("\\") else name for name in SCAN_FLOP.findall(text)}
-    spares = {name for name in flops if prefix and name.startswith(prefix)}
+    spares = {name for name in flops if prefix and name.startswith(prefix)} - used
     chained = chained_instances(chain_map)
     spare_in_chain = sorted(spares & chained)
     if spare_in_chain:
@@ -157,6 +166,7 @@ def main():
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                      "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--out", type=Path)
+    parser.add_argument("--used-spares", type=Path, help="spares that a metal ECO put to use (instance column)")
     args = parser.parse_args()
 
     netlist = args.netlist or Path("build", args.level, "6_final.v")
@@ -166,7 +176,11 @@ def main():
 
     text = read_text(netlist, "netlist")
     own = read_chains(chain_map)
-    spares = check_flops(text, netlist, chain_map, spare_prefix(repository, args.level))
+    used = used_spares(args.used_spares)
+    spares = check_flops(text, netlist, chain_map, spare_prefix(repository, args.level), used)
+    used_flops = used & chained_instances(chain_map)
+    if args.used_spares and not used_flops:
+        fail(f"{args.used_spares}: no used spare flop stands in a chain of {chain_map}")
     width = scan_width(text, netlist)
     netlists = [netlist]
     texts = [text]
