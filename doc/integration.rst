@@ -741,6 +741,20 @@ the engine's own coordinates and stands in each of the eight placements.
 The map in the repository is run 19g's and agrees with the final DEFs of
 that run in every instance, cell, position and orientation.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the top in metal alone: outline, pins, cells, the M8
+and M9 grid and the engines are release 1.1's, and every engine's clock
+arrival stays within 0.1 ps of it. The chip team takes anew the top's
+GDS, netlist, SPEF and SDC and the top's own Liberty from
+build/handoff/qrd_eco, the register map (STATUS bit 4 and the ID at
+0x04), the chain map doc/chain_map_1.2.csv, where chain 5 holds 845
+flops with the new register at position 418, so that its pattern at
+scan_out is inverted against release 1.1 and every flop after it moves
+one position, and the spare map doc/spare_map_1.2.csv, where the 25 used
+spares carry their role and nets. The engine's views are unchanged.
+
 What was not checked
 --------------------
 

@@ -915,7 +915,7 @@ at most 112, twice the 56 nets that the plan reconnects.
 Timing of the patch
 ~~~~~~~~~~~~~~~~~~~
 
-On the flow's extraction of the first complete ECO run (run 20a), the
+On the flow's extraction of the ECO run of the plan (run 20c), the
 paths through the patch keep at least 133.6 ps of setup at SS and 66.1
 ps of hold at FF, against release 1.1's 379 to 498 ps of setup into the
 read_data bits. The loss is the wire to the clusters and back. The leaf's

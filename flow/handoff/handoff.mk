@@ -22,7 +22,8 @@ HANDOFF_LEFS     = $(CELL_LEFS) $(SRAM_LEF) $(HANDOFF_ENGINE)/view/qrd_engine.le
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(2),.gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 HANDOFF_VIEWS = $(call handoff_views,qrd_engine,qrd_engine) $(call handoff_views,qrd,qrd) $(HANDOFF)/chain_map.csv \
-                $(HANDOFF)/budgets.csv $(HANDOFF)/spare_map.csv $(call handoff_views,qrd_eco,qrd) $(HANDOFF)/qrd_eco/spare_map.csv
+                $(HANDOFF)/budgets.csv $(HANDOFF)/spare_map.csv $(call handoff_views,qrd_eco,qrd) $(HANDOFF)/qrd_eco/spare_map.csv \
+                $(HANDOFF)/qrd_eco/chain_map.csv
 
 # LAYOUT SESSIONS
 # $(call handoff_env,LEVEL,CORNER[,FOLDER])
@@ -113,9 +114,16 @@ $(HANDOFF)/spare_map.csv: handoff-folders
 	cp $@ doc/spare_map.csv
 
 # Release 1.2's top keeps release 1.1's placement, and each spare that the
-# change used carries its nets.
+# change used carries its role and nets. Its chain 5 holds the new register.
 $(HANDOFF)/qrd_eco/spare_map.csv: handoff-folders
 	python3 flow/handoff/spare_map.py --level qrd $(HANDOFF_ECO) --placed qrd $(HANDOFF_TOP) --out $@
+	cp $@ doc/spare_map_1.2.csv
+
+$(HANDOFF)/qrd_eco/chain_map.csv: handoff-folders
+	python3 flow/handoff/chain_map.py --lef $(HANDOFF_LEFS) --out $@ \
+	  --engine $(HANDOFF_ENGINE)/6_final.v $(HANDOFF_ENGINE)/scan_chains.csv \
+	  --top $(HANDOFF_ECO)/6_final.v $(HANDOFF_ECO)/scan_chains.csv
+	cp $@ doc/chain_map_1.2.csv
 
 # VIEW CHECK
 # Each copied file must be the one that sign-off judged, under the name
