@@ -82,7 +82,8 @@
       "+test=bist",
       "+test=edges",
       "+test=est_ahead",
-      "+test=partial_slot"
+      "+test=partial_slot",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
