@@ -3,15 +3,12 @@
 # or written from the routed levels and from the make signoff run. No rule
 # here names a layout file as a prerequisite, so that make handoff never
 # starts a layout stage. Every view is therefore written afresh on each run.
-# The folders can point at a frozen copy of the levels. Release 1.2's top,
-# changed in metal alone, has a folder of its own, qrd_eco.
+# The folders can point at a frozen copy of the levels.
 HANDOFF_ENGINE         ?= $(qrd_engine_DIR)
 HANDOFF_TOP            ?= $(qrd_DIR)
-HANDOFF_ECO            ?= $(ECO_DIR)
 HANDOFF_SIGNOFF        ?= $(SIGNOFF_OUT)
 HANDOFF_ENGINE_SIGNOFF ?= $(HANDOFF_SIGNOFF)/qrd_engine
 HANDOFF_TOP_SIGNOFF    ?= $(HANDOFF_SIGNOFF)/qrd
-HANDOFF_ECO_SIGNOFF    ?= $(HANDOFF_SIGNOFF)/qrd_eco
 
 HANDOFF         := build/handoff
 HANDOFF_CORNERS := SS TT FF
@@ -22,8 +19,7 @@ HANDOFF_LEFS     = $(CELL_LEFS) $(SRAM_LEF) $(HANDOFF_ENGINE)/view/qrd_engine.le
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(2),.gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 HANDOFF_VIEWS = $(call handoff_views,qrd_engine,qrd_engine) $(call handoff_views,qrd,qrd) $(HANDOFF)/chain_map.csv \
-                $(HANDOFF)/budgets.csv $(HANDOFF)/spare_map.csv $(call handoff_views,qrd_eco,qrd) $(HANDOFF)/qrd_eco/spare_map.csv \
-                $(HANDOFF)/qrd_eco/chain_map.csv
+                $(HANDOFF)/budgets.csv $(HANDOFF)/spare_map.csv
 
 # LAYOUT SESSIONS
 # $(call handoff_env,LEVEL,CORNER[,FOLDER])
@@ -39,7 +35,7 @@ define handoff_step
 endef
 
 handoff-folders:
-	@mkdir -p $(HANDOFF)/qrd_engine $(HANDOFF)/qrd $(HANDOFF)/qrd_eco $(HANDOFF)/logs $(HANDOFF)/work
+	@mkdir -p $(HANDOFF)/qrd_engine $(HANDOFF)/qrd $(HANDOFF)/logs $(HANDOFF)/work
 
 # BOTH LEVELS
 # Layout, netlist, the sign-off extraction of each corner, and the
@@ -47,10 +43,8 @@ handoff-folders:
 # The folders are named here and expanded only when a recipe runs.
 handoff_layout_qrd_engine   = $(HANDOFF_ENGINE)
 handoff_layout_qrd          = $(HANDOFF_TOP)
-handoff_layout_qrd_eco      = $(HANDOFF_ECO)
 handoff_signoff_qrd_engine  = $(HANDOFF_ENGINE_SIGNOFF)
 handoff_signoff_qrd         = $(HANDOFF_TOP_SIGNOFF)
-handoff_signoff_qrd_eco     = $(HANDOFF_ECO_SIGNOFF)
 
 # $(call handoff_level,FOLDER,LEVEL)
 define handoff_level
@@ -69,7 +63,6 @@ endef
 
 $(eval $(call handoff_level,qrd_engine,qrd_engine))
 $(eval $(call handoff_level,qrd,qrd))
-$(eval $(call handoff_level,qrd_eco,qrd))
 
 # ENGINE ABSTRACT
 # The very files that the top's sign-off read, which the check confirms.
@@ -91,7 +84,6 @@ $(HANDOFF)/$(1)/qrd_%.lib: handoff-folders
 endef
 
 $(eval $(call top_abstract,qrd))
-$(eval $(call top_abstract,qrd_eco))
 
 # CHAIN MAP AND BUDGETS
 # The committed copies in doc/ follow each run that passes.
@@ -113,25 +105,12 @@ $(HANDOFF)/spare_map.csv: handoff-folders
 	python3 flow/handoff/spare_map.py --level qrd_engine $(HANDOFF_ENGINE) --level qrd $(HANDOFF_TOP) --out $@
 	cp $@ doc/spare_map.csv
 
-# Release 1.2's top keeps release 1.1's placement, and each spare that the
-# change used carries its role and nets. Its chain 5 holds the new register.
-$(HANDOFF)/qrd_eco/spare_map.csv: handoff-folders
-	python3 flow/handoff/spare_map.py --level qrd $(HANDOFF_ECO) --placed qrd $(HANDOFF_TOP) --out $@
-	cp $@ doc/spare_map_1.2.csv
-
-$(HANDOFF)/qrd_eco/chain_map.csv: handoff-folders
-	python3 flow/handoff/chain_map.py --lef $(HANDOFF_LEFS) --out $@ \
-	  --engine $(HANDOFF_ENGINE)/6_final.v $(HANDOFF_ENGINE)/scan_chains.csv \
-	  --top $(HANDOFF_ECO)/6_final.v $(HANDOFF_ECO)/scan_chains.csv
-	cp $@ doc/chain_map_1.2.csv
-
 # VIEW CHECK
 # Each copied file must be the one that sign-off judged, under the name
 # that signoff/qrd.toml and qrd_engine.toml give it. The netlists stand or
 # fall with the DEF written beside them.
 HANDOFF_TOP_REPORT    = $(HANDOFF_TOP_SIGNOFF)/report.json
 HANDOFF_ENGINE_REPORT = $(HANDOFF_ENGINE_SIGNOFF)/report.json
-HANDOFF_ECO_REPORT    = $(HANDOFF_ECO_SIGNOFF)/report.json
 HANDOFF_READ  = --read $(HANDOFF)/qrd/qrd.gds $(HANDOFF_TOP_REPORT) build/qrd/6_final.gds \
   --read $(HANDOFF_TOP)/6_final.def $(HANDOFF_TOP_REPORT) build/qrd/6_final.def \
   --read $(HANDOFF)/qrd_engine/qrd_engine.gds $(HANDOFF_TOP_REPORT) build/qrd_engine/6_final.gds \
@@ -139,19 +118,11 @@ HANDOFF_READ  = --read $(HANDOFF)/qrd/qrd.gds $(HANDOFF_TOP_REPORT) build/qrd/6_
   --read $(HANDOFF)/qrd_engine/qrd_engine.lef $(HANDOFF_TOP_REPORT) build/qrd_engine/view/qrd_engine.lef \
   $(foreach corner,$(HANDOFF_CORNERS),--read $(HANDOFF)/qrd_engine/qrd_engine_$(corner).lib $(HANDOFF_TOP_REPORT) \
     build/qrd_engine/view/qrd_engine_$(corner).lib)
-
-# Release 1.2's top read the same engine views as release 1.1's.
-HANDOFF_ECO_READ = --read $(HANDOFF)/qrd_eco/qrd.gds $(HANDOFF_ECO_REPORT) build/qrd_eco/6_final.gds \
-  --read $(HANDOFF_ECO)/6_final.def $(HANDOFF_ECO_REPORT) build/qrd_eco/6_final.def \
-  --read $(HANDOFF)/qrd_engine/qrd_engine.gds $(HANDOFF_ECO_REPORT) build/qrd_engine/6_final.gds \
-  --read $(HANDOFF)/qrd_engine/qrd_engine.lef $(HANDOFF_ECO_REPORT) build/qrd_engine/view/qrd_engine.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),--read $(HANDOFF)/qrd_engine/qrd_engine_$(corner).lib $(HANDOFF_ECO_REPORT) \
-    build/qrd_engine/view/qrd_engine_$(corner).lib)
-HANDOFF_CHECKED = --level qrd_engine qrd_engine --level qrd qrd --level qrd_eco qrd \
-  --table chain_map.csv --table spare_map.csv --table budgets.csv --table qrd_eco/spare_map.csv
+HANDOFF_CHECKED = --level qrd_engine qrd_engine --level qrd qrd \
+  --table chain_map.csv --table spare_map.csv --table budgets.csv
 
 handoff: $(HANDOFF_VIEWS)
-	@python3 flow/handoff/check_views.py $(HANDOFF) $(HANDOFF_CHECKED) $(HANDOFF_READ) $(HANDOFF_ECO_READ) \
+	@python3 flow/handoff/check_views.py $(HANDOFF) $(HANDOFF_CHECKED) $(HANDOFF_READ) \
 	  >$(HANDOFF)/check.txt; \
 	status=$$?; cat $(HANDOFF)/check.txt; exit $$status
 
