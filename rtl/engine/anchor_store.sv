@@ -46,6 +46,8 @@ module anchor_store
   logic [1:0]      free;
   logic [1:0]      spare;
   logic [1:0]      fill_match;
+  logic [1:0]      same;
+  logic            same_found;
   logic            start_found;
   logic            start_bank;
   logic            fill_found;
@@ -71,6 +73,7 @@ module anchor_store
       spare[bank] = state[bank] != BANK_READABLE;
       free[bank] = spare[bank] || (newer_seen[bank] && !busy_slots_held[tag[bank]]);
       fill_match[bank] = state[bank] == BANK_FILLING && tag[bank] == anchor.slot;
+      same[bank] = state[bank] != BANK_EMPTY && tag[bank] == anchor.slot;
       bank_readable[bank] = state[bank] == BANK_READABLE;
     end
   end
@@ -78,11 +81,15 @@ module anchor_store
   assign bank_tag = tag;
 
   // WRITE CHOICE
-  // A start word takes an empty or filling bank before a released one,
-  // and bank 0 first. Other words go to the filling bank of their slot and
-  // are dropped when there is none.
-  assign start_found = free[0] || free[1];
-  assign start_bank = spare[0] ? 1'b0 : spare[1] ? 1'b1 : !free[0];
+  // A start word of a slot that a bank already carries, filling or
+  // readable, takes that bank once no vector of the slot is queued or in
+  // the lanes, so that the new anchors replace the old ones and no two
+  // banks share a tag. Any other start word takes an empty or filling bank
+  // before a released one, and bank 0 first. Other words go to the filling
+  // bank of their slot and are dropped when there is none.
+  assign same_found = same[0] || same[1];
+  assign start_found = same_found ? !busy_slots_held[anchor.slot] : (free[0] || free[1]);
+  assign start_bank = same_found ? !same[0] : spare[0] ? 1'b0 : spare[1] ? 1'b1 : !free[0];
   assign fill_found = fill_match[0] || fill_match[1];
   assign fill_bank = !fill_match[0];
 

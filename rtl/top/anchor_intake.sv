@@ -20,7 +20,11 @@ module anchor_intake (
   output logic [8:0]   rb,
   output logic [3:0]   slot,
   output logic         empty,
-  output logic [15:0]  arriving_mask
+  output logic [15:0]  arriving_mask,
+  output logic         announce_valid,  // beat 0 of an anchor 0 is presented or waits for beat 1
+  output logic [3:0]   announce_slot,
+  output logic         start_valid,     // a whole anchor 0 was accepted
+  output logic [3:0]   start_slot
 );
 
   logic        half;            // beat 0 waits for its beat 1
@@ -40,6 +44,8 @@ module anchor_intake (
   logic [255:0] second_beat;
   logic        first_clk;
   logic        second_clk;
+  logic        presented;
+  logic        waiting;
 
   // BEATS
   assign accept_first = est_valid && est_ready && !est_last;
@@ -90,6 +96,27 @@ module anchor_intake (
     if (slot_complete && !(tracking && tracked_slot == complete_slot)) begin
       complete_mask[complete_slot] = 1'b1;
     end
+  end
+
+  // ANNOUNCED SLOT
+  // A slot's first vectors may follow beat 0 of its anchor 0 at once, before
+  // est_ready lets that beat in, so the router holds them from here on.
+  assign presented = est_valid && !est_last && est_rb == 9'd0;
+  assign waiting = half && rb == 9'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      announce_valid <= 1'b0;
+      start_valid <= 1'b0;
+    end else begin
+      announce_valid <= presented || waiting;
+      start_valid <= arrives && rb == 9'd0 && !flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    announce_slot <= presented ? est_slot : slot;
+    start_slot <= slot;
   end
 
   assign full_next = (full && !take) || (arrives && whole);

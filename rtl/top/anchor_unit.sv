@@ -21,6 +21,10 @@ module anchor_unit (
   output logic [127:0] anc_data,
 
   output logic [15:0]  arriving_mask,
+  output logic         announce_valid,
+  output logic [3:0]   announce_slot,
+  output logic         start_valid,
+  output logic [3:0]   start_slot,
   output logic         done_valid,
   output logic [3:0]   done_slot,
   output logic         idle
@@ -98,7 +102,11 @@ module anchor_unit (
     .rb(buffer_rb),
     .slot(buffer_slot),
     .empty(intake_empty),
-    .arriving_mask(arriving_mask)
+    .arriving_mask(arriving_mask),
+    .announce_valid(announce_valid),
+    .announce_slot(announce_slot),
+    .start_valid(start_valid),
+    .start_slot(start_slot)
   );
 
   // SEQUENCER

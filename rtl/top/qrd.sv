@@ -75,6 +75,10 @@ module qrd (
   logic [7:0]   anc_addr;
   logic [127:0] anc_data;
   logic [15:0]  arriving_mask;
+  logic         announce_valid;
+  logic [3:0]   announce_slot;
+  logic         start_valid;
+  logic [3:0]   start_slot;
   logic         done_valid;
   logic [3:0]   done_slot;
 
@@ -96,6 +100,10 @@ module qrd (
     .anc_addr(anc_addr),
     .anc_data(anc_data),
     .arriving_mask(arriving_mask),
+    .announce_valid(announce_valid),
+    .announce_slot(announce_slot),
+    .start_valid(start_valid),
+    .start_slot(start_slot),
     .done_valid(done_valid),
     .done_slot(done_slot),
     .idle(anchor_idle),
@@ -130,6 +138,10 @@ module qrd (
     .rx_slot(rx_slot),
     .rx_transfer(rx_transfer),
     .arriving_mask(arriving_mask),
+    .announce_valid(announce_valid),
+    .announce_slot(announce_slot),
+    .start_valid(start_valid),
+    .start_slot(start_slot),
     .done_valid(done_valid),
     .done_slot(done_slot),
     .vec_valid(vec_valid),

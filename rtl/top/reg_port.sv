@@ -36,7 +36,8 @@ module reg_port (
   logic        answer;
   logic        request_seen;
   logic [4:0]  holdoff;
-  logic        armed;
+  logic        core_was_up;
+  logic        stale;          // the request was in flight when the core reset took hold
   logic        taken;
   logic        take;
 
@@ -102,9 +103,11 @@ module reg_port (
   end
 
   // CLK SIDE
+  // The request synchronizer has no reset, so that the clk side knows at
+  // the first cycle of its reset whether a request was already in flight.
   sync_2ff u_request_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(request),
     .q(request_seen)
   );
@@ -122,13 +125,14 @@ module reg_port (
     end
   end
 
-  // A request already high when the core comes up is answered without effect
+  // STALE REQUEST
+  // A request that is high when the reset takes hold is answered without
+  // effect once the core is up, so a reset never repeats an access. One that
+  // reaches the clk side later, accepted before the reg_clk side saw the
+  // reset, runs once after it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      armed <= 1'b0;
-    end else if (core_up && !request_seen) begin
-      armed <= 1'b1;
-    end
+    core_was_up <= rst_n;
+    stale <= request_seen & (stale | (core_was_up & !rst_n));
   end
 
   assign take = core_up & request_seen & !acknowledge & !taken;
@@ -155,13 +159,13 @@ module reg_port (
     end
   end
 
-  assign access_valid = taken & armed;
+  assign access_valid = taken & !stale;
 
   // No reset: a core reset must not change read data that reg_clk may be
   // sampling, and every acknowledge is preceded by a load.
   always_ff @(posedge clk) begin
     if (taken) begin
-      read_data <= (armed && !access_write) ? access_rdata : 32'h0;
+      read_data <= (!stale && !access_write) ? access_rdata : 32'h0;
     end
   end
 

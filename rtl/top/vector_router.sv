@@ -15,6 +15,10 @@ module vector_router (
 
   // SLOT STATE FROM THE ANCHOR UNIT
   input  logic [15:0]  arriving_mask,
+  input  logic         announce_valid,
+  input  logic [3:0]   announce_slot,
+  input  logic         start_valid,
+  input  logic [3:0]   start_slot,
   input  logic         done_valid,
   input  logic [3:0]   done_slot,
 
@@ -72,6 +76,11 @@ module vector_router (
   logic        leave;
   logic [3:0]  newest_distance;
   logic [3:0]  slot_distance;
+  logic        floor_pending;   // anchor 0 of a slot two ahead moves the newest slot
+  logic [3:0]  floor_slot;
+  logic [3:0]  floor_distance;
+  logic        floor_newer;
+  logic        floor_apply;
   logic [3:0]  complete_slot [2];
   logic [1:0]  complete_valid;
   logic [3:0]  outstanding [8];
@@ -196,12 +205,15 @@ module vector_router (
   assign complete = (complete_valid[0] & (complete_slot[0] == vec_slot))
                   | (complete_valid[1] & (complete_slot[1] == vec_slot))
                   | (done_valid & (done_slot == vec_slot));
-  assign arriving = arriving_mask[vec_slot];
+
+  // A slot number sent again is arriving while its earlier copy may still
+  // be complete, and its vectors wait for the new anchors
+  assign arriving = arriving_mask[vec_slot] | (announce_valid & (announce_slot == vec_slot));
 
   // Decide only with the bus empty, so that every earlier vector is inside
   // its engine before the newest slot moves on
-  assign decide = occupied & mapped & !(|vec_valid);
-  assign forward = !map_bad & !older & complete;
+  assign decide = occupied & mapped & !(|vec_valid) & !floor_pending;
+  assign forward = !map_bad & !older & complete & !arriving;
   assign discard = map_bad | older | (!complete & !arriving);
   assign drop = decide & discard;
 
@@ -224,7 +236,28 @@ module vector_router (
 
   // SLOT TRACKING
   // A vector on hold also moves the newest slot, so that engines can free the
-  // banks of older slots for the anchors it waits on
+  // banks of older slots for the anchors it waits on. Anchor 0 of slot n
+  // makes n - 1 the newest slot, because two banks hold no third slot: the
+  // vectors of n - 2 end there, and a run of slots without vectors never
+  // leaves every bank taken.
+  assign floor_distance = floor_slot - vec_newest_slot;
+  assign floor_newer = !vec_newest_valid | ((floor_distance != 4'd0) & !floor_distance[3]);
+  assign floor_apply = floor_pending & !(|vec_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      floor_pending <= 1'b0;
+      floor_slot <= 4'd0;
+    end else if (flush) begin
+      floor_pending <= 1'b0;
+    end else if (start_valid) begin
+      floor_pending <= 1'b1;
+      floor_slot <= start_slot - 4'd1;
+    end else if (floor_apply) begin
+      floor_pending <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vec_newest_valid <= 1'b0;
@@ -234,6 +267,9 @@ module vector_router (
     end else if (decide && newer_slot) begin
       vec_newest_valid <= 1'b1;
       vec_newest_slot <= vec_slot;
+    end else if (floor_apply && floor_newer) begin
+      vec_newest_valid <= 1'b1;
+      vec_newest_slot <= floor_slot;
     end
   end
 
