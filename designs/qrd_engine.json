@@ -64,14 +64,15 @@
       "+test=workload",
       "+test=natural",
       "+test=backpressure",
-      "+test=slots",
+      "+test=slots +then=idle_slots",
       "+test=core_reset",
       "+test=bist_traffic",
       "+test=reg_reset",
       "+test=bist",
       "+test=edges",
-      "+test=est_ahead",
-      "+test=partial_slot"
+      "+test=est_ahead +then=announce",
+      "+test=partial_slot +then=resend",
+      "+test=registers +then=reg_core_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -320,6 +320,7 @@ def case_slots():
     case.vectors(vectors_for(first, without_engine3, 0, "slots-y14"))
     case.vectors(vectors_for(first, range(8), 1, "slots-y14-tail"))
     case.vectors(vectors_for(last, SYMBOL_ORDER[:500], 0, "slots-y0"))
+    case.vectors(vectors_for(first, range(8, 16), 1, "slots-y14-late", FATE_DROP))
     return case
 
 
@@ -406,7 +407,8 @@ def case_est_ahead():
     case.vectors(vectors_for(running, SYMBOL_ORDER[:480], 5, "est-ahead-y9a"))
     case.vectors(vectors_for(running, SYMBOL_ORDER[480:492], 5, "est-ahead-y9b"))
     case.vectors(vectors_for(running, range(8), 6, "est-ahead-y9c"))
-    case.vectors(vectors_for(next_slot, SYMBOL_ORDER[:200], 5, "est-ahead-y10a"))
+    case.vectors(vectors_for(running, SYMBOL_ORDER[210:214], 7, "est-ahead-y9f", FATE_DROP)
+                 + vectors_for(next_slot, SYMBOL_ORDER[:200], 5, "est-ahead-y10a"))
     case.vectors(vectors_for(running, SYMBOL_ORDER[200:205], 7, "est-ahead-y9d", FATE_DROP)
                  + vectors_for(next_slot, SYMBOL_ORDER[200:205], 7, "est-ahead-y10b")
                  + vectors_for(running, SYMBOL_ORDER[205:210], 7, "est-ahead-y9e", FATE_DROP))
@@ -434,10 +436,57 @@ def case_partial_slot():
     return case
 
 
+def case_announce():
+    case = Case("announce")
+    running = random_slot(2, "announce-2")
+    silent = random_slot(3, "announce-3")
+    announced = random_slot(4, "announce-4")
+    split = random_slot(5, "announce-5")
+    for slot in (running, silent, announced, split):
+        case.anchors(slot)
+    case.vectors(vectors_for(running, SYMBOL_ORDER[:200], 0, "announce-y2"))
+    case.vectors(vectors_for(announced, SYMBOL_ORDER[:100], 0, "announce-y4"))
+    case.vectors(vectors_for(split, SYMBOL_ORDER[:8], 0, "announce-y5"))
+    return case
+
+
+def case_idle_slots():
+    case = Case("idle_slots")
+    running = random_slot(8, "idle-slots-8")
+    first_idle = random_slot(9, "idle-slots-9")
+    second_idle = random_slot(10, "idle-slots-10")
+    following = random_slot(11, "idle-slots-11")
+    for slot in (running, first_idle, second_idle, following):
+        case.anchors(slot)
+    case.vectors(vectors_for(running, SYMBOL_ORDER[:200], 0, "idle-slots-y8"))
+    case.vectors(vectors_for(following, SYMBOL_ORDER[:300], 0, "idle-slots-y11"))
+    return case
+
+
+def case_resend():
+    case = Case("resend")
+    cut = random_slot(7, "resend-7-cut")
+    again = random_slot(7, "resend-7-again")
+    third = random_slot(7, "resend-7-third")
+
+    # engines 0 to 2 receive every word of the cut copy, engine 3 part
+    case.anchors(cut, 0, 132)
+    case.anchors(cut, 133, 1)
+    case.anchors(again)
+    case.anchors(third)
+    tones = [0, 5, 6, 17, 200, 413, 414, 419, 578, 700, 821, 822, 1000, 1100, 1229,
+             1230, 1300, 1637, 1638, 1900, 2000, 2046, 2300, 2454, 2600, 2862, 3000,
+             3269, 3270, 3275]
+    case.vectors(vectors_for(cut, [578], 2, "resend-y7-cut", FATE_DROP))
+    case.vectors(vectors_for(again, spread(tones), 3, "resend-y7-again"))
+    case.vectors(vectors_for(third, spread(tones), 4, "resend-y7-third"))
+    return case
+
+
 CASES = [
     case_workload, case_natural, case_backpressure, case_slots, case_core_reset,
     case_bist_traffic, case_reg_reset, case_bist, case_edges, case_est_ahead,
-    case_partial_slot,
+    case_partial_slot, case_announce, case_idle_slots, case_resend,
 ]
 
 

@@ -5,7 +5,7 @@ package qrd_tb_pkg;
   // CASE FILE LAYOUT
   localparam int ANCHOR_BITS = 528;   // {slot, kind, rb} above beat 1 above beat 0
   localparam int VECTOR_BITS = 568;   // {fate, slot, symbol, tone} above y above the result
-  localparam int MAX_ANCHORS = 1024;
+  localparam int MAX_ANCHORS = 2048;
   localparam int MAX_VECTORS = 4096;
   localparam int SEGMENTS = 8;
   localparam int LAYOUT_DROPS = 16;
@@ -187,9 +187,19 @@ module qrd_tb;
     forever #((shift_clock ? 10.0 : period_ns) / 2.0) clk = ~clk;
   end
 
+  // A run can move reg_clk later by stretching one low phase by
+  // reg_clk_shift_ns. Steps of 0.1 ns keep its edges off those of clk.
+  real reg_clk_shift_ns = 0.0;
+
   initial begin
     #1.37;
-    forever #2.5 reg_clk = ~reg_clk;
+    forever begin
+      #2.5 reg_clk = ~reg_clk;
+      if (!reg_clk && reg_clk_shift_ns > 0.0) begin
+        #(reg_clk_shift_ns);
+        reg_clk_shift_ns = 0.0;
+      end
+    end
   end
 
   // Every driver and monitor works on the falling edges, so that each
@@ -210,8 +220,12 @@ module qrd_tb;
   end
 
   // RUN STATE
-  string test = "";
+  // A run has one part, or two when +then names the second.
+  string test = "";                    // the part under way
+  string run_name = "";
   int    errors = 0;
+  int    part_errors = 0;              // errors before the present part
+  bit    part_ended = 1'b0;
   bit    finished = 1'b0;
 
   logic [ANCHOR_BITS-1:0] anchors [0:MAX_ANCHORS-1];
@@ -250,14 +264,20 @@ module qrd_tb;
   bit     check_reset_outputs = 1'b0;
 
   // REPORTING
+  task automatic report_part();
+    $display("PART %s: %0d vectors accepted, %0d results, %0d drops expected, %0d errors, cycle %0d",
+             test, vectors_accepted, results_seen, drops_expected, errors - part_errors, cycle);
+  endtask
+
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
-    if (sram_fault_pkg::check_fills && results_seen > 0 && sram_fault_pkg::fill_reads == 0) begin
-      fail("the SRAM model judged no read for the fill check");
+    if (run_name == test) begin
+      $display("RUN %s: %0d vectors accepted, %0d results, %0d drops expected, %0d errors, cycle %0d",
+               test, vectors_accepted, results_seen, drops_expected, errors, cycle);
+    end else begin
+      $display("RUN %s: %0d errors, cycle %0d", run_name, errors, cycle);
     end
-    $display("RUN %s: %0d vectors accepted, %0d results, %0d drops expected, %0d errors, cycle %0d",
-             test, vectors_accepted, results_seen, drops_expected, errors, cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish(0);
@@ -268,10 +288,12 @@ module qrd_tb;
     $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
+  // The watchdogs and this limit end the present part, not the run, so
+  // that the second part of a run is judged whatever the first gave.
   always @(negedge clk) begin
-    if (errors >= 20 && !finished) begin
-      $display("stopping after %0d errors", errors);
-      finish_run();
+    if (errors - part_errors >= 20 && !part_ended) begin
+      $display("stopping %s after %0d errors", test, errors - part_errors);
+      part_ended = 1'b1;
     end
   end
 
@@ -280,7 +302,7 @@ module qrd_tb;
     string folder;
     folder = {"tests/cases/", test, "/"};
     for (int i = 0; i < LAYOUT_WORDS; i++) layout[i] = '0;
-    if (test != "registers") $readmemh({folder, "layout.hex"}, layout);
+    if (test != "registers" && test != "reg_core_reset") $readmemh({folder, "layout.hex"}, layout);
     anchor_base[0] = 0;
     vector_base[0] = 0;
     for (int s = 0; s < SEGMENTS; s++) begin
@@ -578,6 +600,18 @@ module qrd_tb;
     reg_read(REG_STATUS, status);
   endtask
 
+  // Returns once reg_ack has been low at three falling reg_clk edges in a
+  // row. By then the last acknowledge has left the crossing, so a request
+  // raised at the next falling edge is taken at the rising edge after it.
+  task automatic wait_port_idle();
+    int low_edges;
+    low_edges = 0;
+    while (low_edges < 3) begin
+      @(negedge reg_clk);
+      low_edges = (reg_ack === 1'b0) ? low_edges + 1 : 0;
+    end
+  endtask
+
   // Polls STATUS until the idle bit is set.
   task automatic wait_idle(string what);
     logic [31:0] status;
@@ -693,7 +727,7 @@ module qrd_tb;
       begin
         repeat (limit_cycles) @(negedge clk);
         fail($sformatf("watchdog: run %s still going after %0d cycles", test, limit_cycles));
-        finish_run();
+        part_ended = 1'b1;
       end
     join_none
   endtask
@@ -1025,27 +1059,45 @@ module qrd_tb;
   endtask
 
   task automatic run_slots();
+    bit tail_in;
+    int held;
+    int start;
     watchdog(600000);
+    tail_in = 1'b0;
     fork
       begin
         send_anchor_segment(0);
         send_anchor_segment(1);
-        send_anchor_segment(2);
+        wait (tail_in);
+        send_anchor_segment(2, 1'b1);
       end
       begin
         wait (slot_anchors_sent[14] == ANCHORS);
         send_vector_segment(0);
 
-        // Slot 15 has no vectors, so the bank of slot 14 is freed only by a
-        // vector of slot 0. It goes as soon as anchor 0 of slot 0 is in,
-        // right behind vectors of slot 14 that read local anchor 0 of
-        // engine 0, the first words that slot 0 writes.
-        wait (slot_anchors_sent[0] >= 1);
+        // Slot 15 has no vectors, so anchor 0 of slot 0 frees the bank of
+        // slot 14. The last vectors of slot 14 read local anchor 0 of
+        // engine 0, the first words that slot 0 writes, and go just before
+        // that anchor. det_ready low keeps them in the engine, so the
+        // first words of slot 0 must wait for them.
+        wait (slot_anchors_sent[15] == ANCHORS);
+        wait_results("slot 14");
+        det_ready_hold = 3000;
         send_vector_segment(1);
+        det_ready_hold = 2500;
+        tail_in = 1'b1;
+        repeat (1500) @(negedge clk);
+        held = slot_anchors_sent[0];
+        $display("slot 0 anchors taken while vectors of slot 14 are queued: %0d", held);
+        if (held > 2) fail($sformatf("est takes %0d anchors of slot 0 while vectors of slot 14 are queued", held));
+
+        // vectors of slot 14 after anchor 0 of slot 0 are dropped
+        send_vector_segment(3);
+        start = vectors_accepted;
         fork
           send_vector_segment(2, 0, 1'b1);
           begin
-            wait (vectors_accepted > vector_base[2]);
+            wait (vectors_accepted > start);
             $display("first vector of slot 0 taken with %0d of its anchors in", slot_anchors_sent[0]);
           end
         join
@@ -1064,7 +1116,10 @@ module qrd_tb;
     send_anchor_segment(0);
     wait_idle("slot 5 anchors");
 
-    // first reset in mid-traffic, with a STATUS read in flight
+    // First reset in mid-traffic, with a STATUS read in flight. The read
+    // is raised with the port idle and taken 2.75 to 3.75 ns before rst_n
+    // falls, so it has run before the reset or is discarded. A read taken
+    // after rst_n fell would run once after the reset.
     fork
       send_vector_segment(0);
       begin
@@ -1072,6 +1127,7 @@ module qrd_tb;
         reg_write_register(REG_CONTROL, 32'h1);
         read_status(status_before);
         if (status_before[3:0] !== 4'b1000) fail($sformatf("BIST start during traffic: STATUS %h", status_before));
+        wait_port_idle();
         fork
           reg_access(1'b0, REG_STATUS, '0, data, ok);
           begin
@@ -1172,6 +1228,7 @@ module qrd_tb;
     logic [31:0] data;
     bit ok;
     int stream_start;
+    realtime start_raised;
     watchdog(100000);
 
     // register map
@@ -1270,21 +1327,30 @@ module qrd_tb;
     join
     check_dropped("drops during a register reset");
 
-    // core reset once a BIST start has run, and again while one is still
-    // crossing: neither may run after the reset
+    // Core reset once a BIST start has run, and again while one is still
+    // crossing: neither may run after the reset. The start is raised with
+    // the port idle, so reg_clk takes it 2.5 ns later. In the crossing case
+    // that is 1.75 to 2.75 ns before rst_n falls, and a start taken after
+    // rst_n fell would run once after the reset.
     sram_fault_pkg::bist_window = 1'b1;
     for (int crossing = 0; crossing < 2; crossing++) begin
+      wait_port_idle();
       fork
         reg_access(1'b1, REG_CONTROL, 32'h1, data, ok);
         begin
           if (crossing) begin
             @(posedge reg_req);
+            start_raised = $realtime;
             #4.0;
           end else begin
             for (int i = 0; i < 2000 && est_ready !== 1'b0; i++) @(negedge clk);
             if (est_ready !== 1'b0) fail("BIST start does not close est");
           end
           core_reset_assert();
+          if (crossing) begin
+            $display("BIST start raised %.2f ns before rst_n fell, est_ready %b as it fell",
+                     $realtime - start_raised, est_ready);
+          end
           core_reset_release(20);
           repeat (16) @(negedge clk);
           for (int i = 0; i < 2000; i++) begin
@@ -1424,30 +1490,44 @@ module qrd_tb;
   endtask
 
   task automatic run_est_ahead();
+    bit tail_in;
     int held;
     watchdog(300000);
+    tail_in = 1'b0;
     fork
       begin
         send_anchor_segment(0);
         send_anchor_segment(1);
-        send_anchor_segment(2);
+        wait (tail_in);
+        send_anchor_segment(2, 1'b1);
       end
       begin
+        // The estimator stays one slot ahead while rx pauses. Anchor 0 of
+        // slot 10 frees nothing of slot 9, so the later vectors of slot 9
+        // still give results.
         wait (slot_anchors_sent[9] == ANCHORS);
         send_vector_segment(0, 100);
         wait (slot_anchors_sent[10] == ANCHORS);
         repeat (3000) @(negedge clk);
-        held = slot_anchors_sent[11];
-        $display("slot 11 anchors taken while both banks are in use: %0d", held);
-        if (held > 2) fail($sformatf("est takes %0d anchors of a third slot", held));
         send_vector_segment(1, 100);
-        if (slot_anchors_sent[11] != held) fail("est takes a third slot while the oldest slot runs");
+        wait_results("slot 9 after the pause");
 
-        // The last vectors of slot 9 read local anchor 0 of engine 0 and
-        // are still queued when slot 10 begins, so the first words of slot
-        // 11 must wait for them.
+        // The last vectors of slot 9 read local anchor 0 of engine 0 and go
+        // before anchor 0 of slot 11, which frees the bank of slot 9.
+        // det_ready low keeps them in the engine, so the first words of
+        // slot 11 must wait for them.
+        det_ready_hold = 3000;
         send_vector_segment(2);
-        send_vector_segment(3, 0, 1'b1);
+        det_ready_hold = 2500;
+        tail_in = 1'b1;
+        repeat (1500) @(negedge clk);
+        held = slot_anchors_sent[11];
+        $display("slot 11 anchors taken while vectors of slot 9 are queued: %0d", held);
+        if (held > 2) fail($sformatf("est takes %0d anchors of slot 11 while vectors of slot 9 are queued", held));
+
+        // Anchor 0 of slot 11 has made slot 10 the newest, so the vectors
+        // of slot 9 ahead of those of slot 10 are dropped.
+        send_vector_segment(3);
 
         // slot 9 is still complete but older than the newest vector
         send_vector_segment(4);
@@ -1694,9 +1774,563 @@ module qrd_tb;
     check_dropped("registers");
   endtask
 
-  // MAIN
-  initial begin
+  // REGISTER PORT AROUND A CORE RESET
+  // Every try moves reg_clk against clk, resets the idle core and makes one
+  // access close to the reset. Outside a reset est_ready falls only when a
+  // BIST run begins, so its falls count the runs. The reset reaches
+  // est_ready at its third clk edge, so a fall at the first two is a run too.
+  localparam int RESET_TRIES = 120;
+
+  bit      watch_acks = 1'b0;
+  int      acks_for_request = 0;
+  realtime ack_rise_time = 0.0;
+  realtime ack_fall_time = 0.0;
+  int      released_edges = 0;         // rising clk edges since rst_n rose
+  int      bist_runs = 0;
+  bit      est_ready_high = 1'b0;
+
+  always @(posedge clk) begin
+    released_edges = rst_n ? released_edges + 1 : 0;
+  end
+
+  always @(negedge clk) begin
+    if (est_ready_high && est_ready !== 1'b1 && (reset_at_edge ? reset_edges <= 2 : released_edges >= 4)) begin
+      bist_runs++;
+    end
+    est_ready_high = (est_ready === 1'b1);
+  end
+
+  always @(posedge reg_req) acks_for_request = 0;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    if (watch_acks && reg_req !== 1'b1) fail("reg_ack rises while reg_req is low");
+    if (watch_acks && acks_for_request > 0) fail("reg_ack rises a second time for one request");
+    acks_for_request++;
+  end
+
+  always @(negedge reg_ack) ack_fall_time = $realtime;
+
+  // figures over the tries
+  realtime port_up_low = 0.0;
+  realtime port_up_high = 0.0;
+  realtime first_ack_low = 0.0;
+  realtime first_ack_high = 0.0;
+  realtime ack_after_fall_high = 0.0;
+  int      port_up_tries = 0;
+  int      first_ack_tries = 0;
+  int      held_tries = 0;
+
+  task automatic shift_reg_clk(output real shift);
+    shift = 0.1 * $urandom_range(49, 1);
+    reg_clk_shift_ns = shift;
+    wait (reg_clk_shift_ns == 0.0);
+    repeat (2) @(negedge reg_clk);
+    repeat ($urandom_range(4, 0)) @(negedge clk);
+  endtask
+
+  task automatic expect_bist_runs(int runs, string what);
+    repeat (200) @(negedge clk);
+    if (bist_runs != runs) fail($sformatf("%s: %0d BIST runs began, expected %0d", what, bist_runs, runs));
+  endtask
+
+  // An acknowledged start has begun one run, which ends done and idle with
+  // no refused second start.
+  task automatic expect_one_bist(string what);
+    logic [31:0] status;
+    longint closed;
+    read_status(status);
+    if ((status & 32'he) !== 32'h2) begin
+      fail($sformatf("%s: STATUS reads %h after the start, expected busy", what, status));
+      sram_fault_pkg::bist_window = 1'b0;
+      return;
+    end
+    wait_bist_end(closed, what);
+    expect_status(32'h5, 32'hffff_ffff, {what, ": STATUS after the run"});
+    expect_bist_runs(1, what);
+  endtask
+
+  // access raised in the first or second clk cycle after rst_n rises
+  task automatic access_after_reset(int number, int kind, real shift);
+    logic [31:0] data;
+    bit ok;
+    int low_cycles;
+    real raise_ns;
+    realtime rise;
+    string what;
+    low_cycles = $urandom_range(8, 3);
+    raise_ns = 0.1 * $urandom_range(19, 1);
+    what = $sformatf("try %0d, %s raised %.1f ns after rst_n rose from %0d cycles low, reg_clk moved %.1f ns",
+                     number, kind == 0 ? "STATUS read" : kind == 1 ? "ID read" : "BIST start",
+                     raise_ns, low_cycles, shift);
+    if (kind == 2) sram_fault_pkg::bist_window = 1'b1;
+    core_reset_assert();
+    core_reset_release(low_cycles);
+    rise = $realtime;
+    #(raise_ns);
+    case (kind)
+      0: reg_access(1'b0, REG_STATUS, '0, data, ok, 1'b1);
+      1: reg_access(1'b0, REG_ID, '0, data, ok, 1'b1);
+      default: reg_access(1'b1, REG_CONTROL, 32'h1, data, ok, 1'b1);
+    endcase
+    if (!ok) return;
+    if (first_ack_tries == 0 || ack_rise_time - rise < first_ack_low) first_ack_low = ack_rise_time - rise;
+    if (first_ack_tries == 0 || ack_rise_time - rise > first_ack_high) first_ack_high = ack_rise_time - rise;
+    first_ack_tries++;
+    if (kind == 0 && data !== 32'h1) fail($sformatf("%s: STATUS reads %h, expected 00000001", what, data));
+    if (kind == 1 && data !== ID_VALUE) fail($sformatf("%s: ID reads %h, expected %h", what, data, ID_VALUE));
+    if (kind == 2) expect_one_bist(what);
+    else expect_bist_runs(0, what);
+  endtask
+
+  task automatic start_in_reset(int number, real shift);
+    logic [31:0] data;
+    bit ok;
+    int low_cycles;
+    string what;
+    low_cycles = $urandom_range(10, 5);
+    what = $sformatf("try %0d, BIST start raised 2 cycles after rst_n fell for %0d cycles, reg_clk moved %.1f ns",
+                     number, low_cycles, shift);
+    sram_fault_pkg::bist_window = 1'b1;
+    core_reset_assert();
+    fork
+      core_reset_release(low_cycles);
+      begin
+        repeat (2) @(negedge clk);
+        #(period_ns / 4.0);
+        reg_access(1'b1, REG_CONTROL, 32'h1, data, ok, 1'b1);
+      end
+    join
+    if (ok) expect_one_bist(what);
+  endtask
+
+  // A read raised well after the reg_clk side has seen the reset waits for
+  // the port. It is taken at the first edge with the port up, which lies an
+  // access latency before its acknowledge. The latency is that of a read in
+  // the same phase with the port long up.
+  task automatic port_up_probe(int number, real shift);
+    logic [31:0] data;
+    bit ok;
+    int low_cycles;
+    realtime rise;
+    realtime raised;
+    realtime probe_ack;
+    realtime steady_raise;
+    realtime taken;
+    string what;
+    low_cycles = $urandom_range(8, 3);
+    core_reset_assert();
+    core_reset_release(low_cycles);
+    rise = $realtime;
+    #(15.0 + 0.1 * $urandom_range(99, 0));
+    raised = $realtime;
+    what = $sformatf("try %0d, STATUS read raised %.1f ns after rst_n rose from %0d cycles low, reg_clk moved %.1f ns",
+                     number, raised - rise, low_cycles, shift);
+    reg_access(1'b0, REG_STATUS, '0, data, ok, 1'b1);
+    if (!ok) return;
+    probe_ack = ack_rise_time;
+    if (data !== 32'h1) fail($sformatf("%s: STATUS reads %h, expected 00000001", what, data));
+    repeat (6) @(negedge reg_clk);
+    steady_raise = $realtime;
+    reg_access(1'b0, REG_STATUS, '0, data, ok, 1'b1);
+    if (!ok) return;
+    taken = probe_ack - (ack_rise_time - (steady_raise + 2.5));
+    if (taken <= raised + 5.0) begin
+      fail($sformatf("%s: taken %.1f ns after rst_n rose, at the first reg_clk edge, so it did not wait for the port",
+                     what, taken - rise));
+    end else begin
+      if (port_up_tries == 0 || taken - rise < port_up_low) port_up_low = taken - rise;
+      if (port_up_tries == 0 || taken - rise > port_up_high) port_up_high = taken - rise;
+      port_up_tries++;
+    end
+    expect_bist_runs(0, what);
+  endtask
+
+  // The host holds reg_req for six reg_clk cycles after reg_ack, and rst_n
+  // falls while reg_ack is high, so the reset alone ends the acknowledge.
+  task automatic ack_held_over_reset(int number, bit start, real shift);
+    logic [31:0] data;
+    int low_cycles;
+    realtime fall;
+    string what;
+    low_cycles = $urandom_range(24, 3);
+    what = $sformatf("try %0d, %s acknowledged as rst_n fell for %0d cycles, reg_clk moved %.1f ns",
+                     number, start ? "BIST start" : "STATUS read", low_cycles, shift);
+    if (start) sram_fault_pkg::bist_window = 1'b1;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = start;
+    reg_addr = start ? REG_CONTROL : REG_STATUS;
+    reg_wdata = 32'h1;
+    for (int i = 0; i < 40 && reg_ack !== 1'b1; i++) @(negedge reg_clk);
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("%s: no reg_ack", what));
+      reg_req = 1'b0;
+      return;
+    end
+    data = reg_rdata;
+    fork
+      begin
+        repeat (6) @(negedge reg_clk);
+        if (reg_ack !== 1'b0) fail($sformatf("%s: reg_ack still high 30 ns after it rose", what));
+        reg_req = 1'b0;
+      end
+      begin
+        repeat ($urandom_range(4, 0)) @(negedge clk);
+        core_reset_assert();
+        fall = $realtime;
+        if (reg_ack !== 1'b1) fail($sformatf("%s: reg_ack fell before rst_n", what));
+        core_reset_release(low_cycles);
+      end
+    join
+    if (ack_fall_time > fall) begin
+      if (held_tries == 0 || ack_fall_time - fall > ack_after_fall_high) ack_after_fall_high = ack_fall_time - fall;
+      held_tries++;
+    end
+    if (!start && data !== 32'h1) fail($sformatf("%s: STATUS reads %h, expected 00000001", what, data));
+    expect_status(32'h1, 32'hffff_ffff, {what, ": STATUS after the reset"});
+    sram_fault_pkg::bist_window = 1'b0;
+    expect_bist_runs(int'(start), what);
+  endtask
+
+  // A BIST start raised shortly before rst_n falls runs at most once. The
+  // reg_clk side takes it at the first reg_clk edge after it is raised, as
+  // the port is up and idle. Taken a clk cycle or more before rst_n falls, it
+  // reaches the clk side before the reset takes hold, so it has run before
+  // the reset or is discarded. Taken two clk cycles or more after, it runs
+  // after the reset.
+  int  flight_before = 0;
+  int  flight_discarded = 0;
+  int  flight_after = 0;
+  real flight_after_first = 0.0;    // earliest acceptance, against the fall of rst_n
+  real flight_other_last = 0.0;     // latest acceptance of a start that did not run after
+
+  task automatic start_before_reset(int number, real shift);
+    logic [31:0] data;
+    bit ok;
+    int low_cycles;
+    int runs_before;
+    real lead;
+    realtime taken;
+    realtime fall;
+    real offset;
+    string what;
+    low_cycles = $urandom_range(10, 3);
+    lead = 0.1 * $urandom_range(120, 1);
+    sram_fault_pkg::bist_window = 1'b1;
+    @(negedge clk);
+    fork
+      begin
+        #(25.0 * period_ns + period_ns / 4.0 - lead);
+        fork
+          reg_access(1'b1, REG_CONTROL, 32'h1, data, ok, 1'b1);
+          begin
+            @(posedge reg_clk);
+            taken = $realtime;
+          end
+        join
+      end
+      begin
+        repeat (24) @(negedge clk);
+        core_reset_assert();
+        fall = $realtime;
+        core_reset_release(low_cycles);
+        runs_before = bist_runs;
+      end
+    join
+    offset = taken - fall;
+    what = $sformatf("try %0d, BIST start raised %.1f ns before rst_n fell for %0d cycles and taken at %.1f ns against the fall, reg_clk moved %.1f ns",
+                     number, lead, low_cycles, offset, shift);
+    if (!ok) return;
+    repeat (200) @(negedge clk);
+    if (bist_runs > 1) begin
+      fail($sformatf("%s: %0d BIST runs began", what, bist_runs));
+    end else if (bist_runs > runs_before) begin
+      if (offset <= -period_ns) fail($sformatf("%s: the start ran after the reset", what));
+      if (flight_after == 0 || offset < flight_after_first) flight_after_first = offset;
+      flight_after++;
+      expect_one_bist(what);
+    end else begin
+      if (offset >= 2.0 * period_ns) fail($sformatf("%s: the start never ran after the reset", what));
+      if (flight_before + flight_discarded == 0 || offset > flight_other_last) flight_other_last = offset;
+      if (bist_runs == 1) flight_before++;
+      else flight_discarded++;
+      sram_fault_pkg::bist_window = 1'b0;
+      expect_status(32'h1, 32'hffff_ffff, {what, ": STATUS after the reset"});
+      expect_bist_runs(runs_before, what);
+    end
+  endtask
+
+  task automatic run_reg_core_reset();
+    real shift;
+    watchdog(300000);
+    watch_acks = 1'b1;
+    expect_status(32'h1, 32'hffff_ffff, "STATUS before the tries");
+    for (int number = 0; number < RESET_TRIES; number++) begin
+      shift_reg_clk(shift);
+      bist_runs = 0;
+      case (number % 8)
+        0, 1, 2: access_after_reset(number, number % 8, shift);
+        3: start_in_reset(number, shift);
+        4: port_up_probe(number, shift);
+        5: ack_held_over_reset(number, (number / 8) % 2 == 1, shift);
+        default: start_before_reset(number, shift);
+      endcase
+    end
+    watch_acks = 1'b0;
+    // Sign-off reads a FIGURE line as a name and one number, so these
+    // ranges are plain lines.
+    $display("register port up %.1f to %.1f ns after rst_n rises, %0d tries",
+             port_up_low, port_up_high, port_up_tries);
+    $display("first reg_ack %.1f to %.1f ns after rst_n rises, access raised 0.1 to 1.9 ns after it, %0d tries",
+             first_ack_low, first_ack_high, first_ack_tries);
+    $display("reg_ack low at most %.1f ns after rst_n falls, %0d tries",
+             ack_after_fall_high, held_tries);
+    $display("BIST starts raised before rst_n fell: %0d ran before the reset, %0d were discarded, %0d ran after it",
+             flight_before, flight_discarded, flight_after);
+    $display("taken against the fall of rst_n: latest that did not run after the reset %.1f ns, earliest that did %.1f ns",
+             flight_other_last, flight_after_first);
+  endtask
+
+  // SLOT TRACKING RUNS
+  // Ends the part when a beat waits on est longer than limit cycles, so that
+  // a block whose est stays closed fails with the anchor it holds back.
+  task automatic est_stall_watch(int limit);
+    fork
+      begin
+        int waited;
+        waited = 0;
+        forever begin
+          @(negedge clk);
+          if (est_valid === 1'b1 && est_ready !== 1'b1 && !reset_at_edge) waited++;
+          else waited = 0;
+          if (waited > limit) begin
+            fail($sformatf("est stuck: beat %0d of anchor %0d of slot %0d waits %0d cycles with est_ready low",
+                           est_last, est_rb, est_slot, limit));
+            part_ended = 1'b1;
+          end
+        end
+      end
+    join_none
+  endtask
+
+  // Waits until count more whole anchors of a slot are taken and returns
+  // the cycle of the last one.
+  task automatic wait_slot_anchors(int slot, int count, output longint at);
+    int target;
+    target = slot_anchors_sent[slot] + count;
+    wait (slot_anchors_sent[slot] >= target);
+    at = cycle;
+  endtask
+
+  // Waits for the last anchor of a slot whose first vector is held. By
+  // then exactly taken vectors of the segment have passed rx and none of
+  // them was dropped.
+  task automatic wait_held_slot(int slot, int segment, int taken, output longint at, input string what);
+    int seen;
+    wait_slot_anchors(slot, ANCHORS, at);
+    seen = 0;
+    for (int i = vector_base[segment]; i < vector_base[segment + 1]; i++) begin
+      if (vector_accept_cycle[i] != 0) seen++;
+    end
+    $display("%s: %0d of %0d vectors taken at rx by its last anchor, cycle %0d", what, seen,
+             vector_count(segment), at);
+    if (seen != taken) begin
+      fail($sformatf("%s: %0d vectors taken at rx by the last anchor of their slot, expected %0d held",
+                     what, seen, taken));
+    end
+    check_dropped({what, " at its last anchor"});
+  endtask
+
+  // No result of the segment leaves before the last anchor of its slot.
+  task automatic check_results_after(int segment, longint complete_cycle, string what);
+    int early;
+    early = 0;
+    for (int i = vector_base[segment]; i < vector_base[segment + 1]; i++) begin
+      if (vector_result_cycle[i] != 0 && vector_result_cycle[i] <= complete_cycle) early++;
+    end
+    if (early > 0) fail($sformatf("%s: %0d results before the last anchor of their slot", what, early));
+  endtask
+
+  task automatic run_announce();
+    logic [ANCHOR_BITS-1:0] line;
+    int     beats_before;
+    int     slot;
+    longint announced_complete;
+    longint split_complete;
+    longint beat0_cycle;
+    watchdog(400000);
+    est_stall_watch(5000);
+
+    // slot 2 with its vectors
+    send_anchor_segment(0);
+    wait_idle("slot 2 anchors");
+    send_vector_segment(0);
+    wait_results("slot 2", 50000);
+
+    // Slot 3 has no vectors and slot 4 follows at once. Beat 0 of anchor 0
+    // of slot 4 waits with est_ready low behind the last anchors of slot 3,
+    // and the vectors of slot 4 start two cycles after it is presented.
+    fork
+      begin
+        send_anchor_segment(1);
+        send_anchor_segment(2, 1'b1);
+      end
+      begin
+        wait (slot_anchors_sent[3] == ANCHORS);
+        beats_before = beats_sent;
+        repeat (2) @(negedge clk);
+        if (est_ready !== 1'b0 || beats_sent != beats_before) begin
+          fail("anchor 0 of slot 4 is not held back behind slot 3, so the run does not present an announced slot");
+        end
+        send_vectors(vector_base[1], 1, 0, 1'b1);
+        if (beats_sent != beats_before) fail("beat 0 of anchor 0 of slot 4 was taken before the first vector");
+        send_vectors(vector_base[1] + 1, vector_count(1) - 1, 0, 1'b1);
+      end
+      wait_held_slot(4, 1, 1, announced_complete, "slot 4");
+    join
+    wait_results("slot 4", 50000);
+    check_results_after(1, announced_complete, "slot 4");
+
+    // Beat 0 of anchor 0 of slot 5 alone, a vector of slot 5 taken two
+    // cycles after it, and beat 1 after six idle cycles.
+    line = anchors[anchor_base[3]];
+    slot = anchor_slot(line);
+    cut[slot] = 1'b0;
+    @(negedge clk);
+    est_beat(line[255:0], 1'b0, 0, slot);
+    est_valid = 1'b0;
+    beat0_cycle = cycle;
+    fork
+      begin
+        send_vectors(vector_base[2], 1);
+        if (vector_accept_cycle[vector_base[2]] != beat0_cycle + 2) begin
+          fail($sformatf("the first vector of slot %0d is taken %0d cycles after beat 0, not 2", slot,
+                         vector_accept_cycle[vector_base[2]] - beat0_cycle));
+        end
+        send_vectors(vector_base[2] + 1, vector_count(2) - 1, 0, 1'b1);
+      end
+      begin
+        repeat (6) @(negedge clk);
+        est_beat(line[511:256], 1'b1, 9'h155, slot ^ 4'ha);
+        anchors_sent++;
+        slot_anchors_sent[slot]++;
+        send_anchors(anchor_base[3] + 1, ANCHORS - 1, 1'b1);
+      end
+      wait_held_slot(slot, 2, 1, split_complete, "slot 5");
+    join
+    wait_results("slot 5", 50000);
+    check_results_after(2, split_complete, "slot 5");
+    check_engine_counts("announce");
+    check_dropped("announce");
+  endtask
+
+  task automatic run_idle_slots();
+    longint following_complete;
+    int following;
+    watchdog(500000);
+    est_stall_watch(5000);
+
+    // slot 8 with its vectors
+    send_anchor_segment(0);
+    wait_idle("slot 8 anchors");
+    send_vector_segment(0);
+    wait_results("slot 8", 50000);
+
+    // Slots 9 and 10 have anchors and no vectors, so only anchor 0 of slot
+    // 10 can free the banks of slot 8, and anchor 0 of slot 11 those of
+    // slot 9. The first vector of slot 11 comes with its anchor 0.
+    following = anchor_slot(anchors[anchor_base[3]]);
+    fork
+      begin
+        send_anchor_segment(1);
+        send_anchor_segment(2, 1'b1);
+        send_anchor_segment(3, 1'b1);
+      end
+      begin
+        wait (est_valid === 1'b1 && est_last === 1'b0 && est_rb == 9'd0 && est_slot == 4'(following));
+        send_vector_segment(1, 0, 1'b1);
+      end
+      wait_held_slot(following, 1, 1, following_complete, "slot 11");
+    join
+    wait_results("slot 11", 50000);
+    check_results_after(1, following_complete, "slot 11");
+    check_engine_counts("idle_slots");
+    check_dropped("idle_slots");
+  endtask
+
+  task automatic run_resend();
+    longint again_start;
+    longint again_complete;
+    longint third_complete;
+    int     third_start;
+    int     held;
+    watchdog(400000);
+    est_stall_watch(10000);
+
+    // The first copy of slot 7 stops after anchor 131, once engines 0 to 2
+    // hold all their words, and anchor 133 cuts it. A vector of slot 7
+    // taken after anchor 0 is held until the cut and then dropped.
+    fork
+      send_anchor_segment(0);
+      begin
+        wait (slot_anchors_sent[7] >= 1);
+        send_vector_segment(0, 0, 1'b1);
+      end
+    join
+    repeat (1000) @(negedge clk);
+    if (rx_ready !== 1'b0) fail("rx_ready high with a vector of the arriving slot 7 to hold");
+    expect_register(REG_DROPPED, 32'h0, 32'hffff_ffff, "vector of slot 7 held before the cut: DROPPED");
+    send_anchor_segment(1);
+    repeat (20) @(negedge clk);
+    check_dropped("slot 7 cut at anchor 133");
+
+    // Slot 7 again in full, with vectors from anchor 0 on. Every engine
+    // must read the new anchors.
+    fork
+      send_anchor_segment(2);
+      begin
+        wait_slot_anchors(7, 1, again_start);
+        send_vector_segment(1, 0, 1'b1);
+      end
+      wait_held_slot(7, 1, 1, again_complete, "second copy of slot 7");
+    join
+
+    // And once more after it completed. Vectors of the second copy stay in
+    // the engines behind det_ready, so the first words of the third copy
+    // must wait for them, and the vectors taken after its anchor 0 read the
+    // third copy.
+    for (int i = 0; i < 1000 && rx_ready !== 1'b1; i++) @(negedge clk);
+    det_ready_hold = 3000;
+    third_start = slot_anchors_sent[7];
+    fork
+      send_anchor_segment(3, 1'b1);
+      begin
+        @(negedge clk);
+        send_vector_segment(2, 0, 1'b1);
+      end
+      begin
+        repeat (1500) @(negedge clk);
+        held = slot_anchors_sent[7] - third_start;
+        $display("third copy anchors taken while vectors of the second copy are queued: %0d", held);
+        if (held > 2) fail($sformatf("est takes %0d anchors of the third copy while vectors of the second are queued", held));
+      end
+      wait_held_slot(7, 2, 1, third_complete, "third copy of slot 7");
+    join
+    wait_results("slot 7", 50000);
+    check_results_after(1, again_complete, "second copy of slot 7");
+    check_results_after(2, third_complete, "third copy of slot 7");
+    check_engine_counts("resend");
+    check_dropped("resend");
+  endtask
+
+  // PARTS
+  // Every count, queue and record of a part, and the settings that a part
+  // may leave behind. The cycle records are cleared as well, because a
+  // part reads a vector as taken when its cycle is not 0.
+  task automatic clear_bookkeeping();
     for (int e = 0; e < ENGINES; e++) begin
+      expected[e].delete();
       engine_vectors[e] = 0;
       engine_results[e] = 0;
       scan_results[e] = 0;
@@ -1707,24 +2341,123 @@ module qrd_tb;
       cut[s] = 1'b0;
       slot_anchors_sent[s] = 0;
     end
+    for (int i = 0; i < MAX_VECTORS; i++) begin
+      vector_accept_cycle[i] = 0;
+      vector_result_cycle[i] = 0;
+    end
+    drops_expected = 0;
+    vectors_accepted = 0;
+    results_seen = 0;
+    first_accept_cycle = -1;
+    last_result_cycle = -1;
+    scan_vectors_made = 0;
+    drop_vectors_made = 0;
+    anchors_sent = 0;
+    beats_sent = 0;
+    det_ready_percent = 100;
+    det_ready_hold = 0;
+    sram_fault_pkg::stuck_macro = -1;
+    sram_fault_pkg::bist_window = 1'b0;
+    sram_fault_pkg::watch_write_data = 1'b0;
+
+    // register port around a core reset
+    watch_acks = 1'b0;
+    acks_for_request = 0;
+    bist_runs = 0;
+    port_up_low = 0.0;
+    port_up_high = 0.0;
+    first_ack_low = 0.0;
+    first_ack_high = 0.0;
+    ack_after_fall_high = 0.0;
+    port_up_tries = 0;
+    first_ack_tries = 0;
+    held_tries = 0;
+    flight_before = 0;
+    flight_discarded = 0;
+    flight_after = 0;
+    flight_after_first = 0.0;
+    flight_other_last = 0.0;
+  endtask
+
+  // Both resets as at power-on, with every port of the bench idle, so that
+  // the second part starts from the state it would have after power_on.
+  task automatic separate_parts();
+    est_valid = 1'b0;
+    rx_valid = 1'b0;
+    reg_req = 1'b0;
+    scan_mode = 1'b0;
+    shift_clock = 1'b0;
+    reg_clk_shift_ns = 0.0;
+    repeat (4) @(negedge clk);
+    core_reset_assert();
+    reg_reset_assert();
+    repeat (20) @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    reg_abandon = 1'b0;
+    repeat (10) @(negedge reg_clk);
+  endtask
+
+  // Runs the part named by test until it returns or a watchdog or the
+  // error limit stops it. Whatever it left running is ended with it. The
+  // part runs in a process of its own with join_none, because Verilator
+  // can split a long initial block between a join_any and its fork.
+  task automatic run_part();
+    int fill_reads_before;
+    part_errors = errors;
+    part_ended = 1'b0;
+    fill_reads_before = sram_fault_pkg::fill_reads;
+    fork
+      begin
+        case (test)
+          "workload": run_workload();
+          "natural": run_natural();
+          "backpressure": run_backpressure();
+          "slots": run_slots();
+          "core_reset": run_core_reset();
+          "bist_traffic": run_bist_traffic();
+          "reg_reset": run_reg_reset();
+          "bist": run_bist();
+          "edges": run_edges();
+          "est_ahead": run_est_ahead();
+          "partial_slot": run_partial_slot();
+          "registers": run_registers();
+          "announce": run_announce();
+          "idle_slots": run_idle_slots();
+          "resend": run_resend();
+          "reg_core_reset": run_reg_core_reset();
+          default: fail($sformatf("unknown run %s", test));
+        endcase
+        part_ended = 1'b1;
+      end
+    join_none
+    wait (part_ended);
+    disable fork;
+    if (sram_fault_pkg::check_fills && results_seen > 0 && sram_fault_pkg::fill_reads == fill_reads_before) begin
+      fail("the SRAM model judged no read for the fill check");
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    string second;
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("then=%s", second)) second = "";
+    run_name = second == "" ? test : {test, "+", second};
+    clear_bookkeeping();
     load_case();
     power_on();
-    case (test)
-      "workload": run_workload();
-      "natural": run_natural();
-      "backpressure": run_backpressure();
-      "slots": run_slots();
-      "core_reset": run_core_reset();
-      "bist_traffic": run_bist_traffic();
-      "reg_reset": run_reg_reset();
-      "bist": run_bist();
-      "edges": run_edges();
-      "est_ahead": run_est_ahead();
-      "partial_slot": run_partial_slot();
-      "registers": run_registers();
-      default: fail($sformatf("unknown run %s", test));
-    endcase
+    run_part();
+    if (second != "") begin
+      report_part();
+      separate_parts();
+      test = second;
+      clear_bookkeeping();
+      load_case();
+      run_part();
+      report_part();
+    end
     finish_run();
   end
 

@@ -4,7 +4,8 @@
 # bench runs with seed 1 and the design starting from all ones, and the run
 # fails when a condition is counted, a test fails or a probe line is missing.
 PROBE_DIR   := build/probes
-PROBE_TESTS := $(patsubst +test=%,%,$(call json_value,design.json,bench plusargs))
+# A run of two parts is probed in its first part alone.
+PROBE_TESTS := $(patsubst +test=%,%,$(filter +test=%,$(call json_value,design.json,bench plusargs)))
 PROBE_FILES := tests/probes/mutant_probes.sv
 
 # $(call probe_run,LOG,FILES,TEST) ends the log with the exit code and the
