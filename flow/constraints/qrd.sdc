@@ -28,20 +28,29 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # MODES
-set bist_state [get_pins -of_objects [get_cells {u_bist.busy* u_bist.west_en* u_bist.south_en*}] \
-  -filter "direction == output"]
 if {$mode eq "func"} {
-  # Mission mode: scan is off and the BIST controller is idle. Its busy
-  # register and the two arm copies of it stand at 0.
+  # Mission mode. Scan is off, so scan_mode and scan_en stay low, and no
+  # BIST run is busy, so busy and its two arm copies are 0 in the RTL.
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 $bist_state
+  set bist_state [get_pins -of_objects [get_cells {u_bist.busy* u_bist.west_en* u_bist.south_en*}] \
+    -filter "direction == output"]
+  foreach pin $bist_state {
+    set output [get_property $pin name]
+    if {$output ni {Q QN}} {
+      error "qrd.sdc: no polarity known for [get_full_name $pin]"
+    }
+    # A mapped flop has only QN, which carries the inverse of the RTL
+    # value, so each pin is held at the value that its name implies.
+    set_case_analysis [expr {$output eq "QN"}] $pin
+  }
 } elseif {$mode eq "bist"} {
-  # A March run: busy and its arm copies stand at 1, so the collars own the
-  # SRAM pins and the est and rx ports are closed.
+  # A March run at speed. Scan stays off, so scan_mode and scan_en are
+  # low. busy and its arm copies rise when a run starts and fall when it
+  # ends, both at the full clock rate, so they stay free and their
+  # broadcast to the engines' bist_en is timed here.
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 1 $bist_state
 } else {
   # scan_en stays free, so that this one mode times both shift and capture,
   # including the path from the SRAM write data through the scan bypass into

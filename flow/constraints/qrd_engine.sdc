@@ -29,15 +29,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # so the functional and the BIST paths into the SRAMs are both timed in func
 # and bist alike.
 if {$mode eq "func"} {
-  # Mission mode: scan and the BIST collars are off.
+  # Mission mode: scan and the BIST collars are off, and bist_en stays low.
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports bist_en]
 } elseif {$mode eq "bist"} {
-  # The collars own the SRAM pins at the full clock rate.
+  # The collars own the SRAM pins at the full clock rate. bist_en rises
+  # when a run starts and falls when it ends, both at the full clock rate,
+  # so it stays free and its path into the port register is timed here.
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 1 [get_ports bist_en]
 } else {
   # scan_en stays free, so that this one mode times both shift and capture,
   # including the path from the SRAM write data through the scan bypass into

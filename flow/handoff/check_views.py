@@ -25,11 +25,23 @@ MACROS = {'qrd': ['qrd_engine', 'fakeram_256x128'], 'qrd_engine': ['fakeram_256x
 # Case values that mark each mode in the written constraints.
 MODE_MARKS = {
     ('qrd_engine', 'func'): [r'set_case_analysis 0 \[get_ports \{bist_en\}\]', r'set_case_analysis 0 \[get_ports \{scan_mode\}\]'],
-    ('qrd_engine', 'bist'): [r'set_case_analysis 1 \[get_ports \{bist_en\}\]', r'set_case_analysis 0 \[get_ports \{scan_mode\}\]'],
+    ('qrd_engine', 'bist'): [r'set_case_analysis 0 \[get_ports \{scan_mode\}\]'],
     ('qrd_engine', 'shift'): [r'set_case_analysis 1 \[get_ports \{scan_mode\}\]', r'-period 10000\.'],
-    ('qrd', 'func'): [r'set_case_analysis 0 \[get_pins \{u_bist\.busy', r'set_case_analysis 0 \[get_ports \{scan_mode\}\]'],
-    ('qrd', 'bist'): [r'set_case_analysis 1 \[get_pins \{u_bist\.busy', r'set_case_analysis 0 \[get_ports \{scan_mode\}\]'],
+    ('qrd', 'func'): [r'set_case_analysis 0 \[get_ports \{scan_mode\}\]'],
+    ('qrd', 'bist'): [r'set_case_analysis 0 \[get_ports \{scan_mode\}\]'],
     ('qrd', 'shift'): [r'set_case_analysis 1 \[get_ports \{scan_mode\}\]', r'-period 10000\.'],
+}
+
+# The BIST enable and its sources toggle at speed in bist, so no case value
+# may hold them there.
+FREE_MARKS = {
+    ('qrd_engine', 'bist'): [r'set_case_analysis \S+ \[get_ports \{bist_en\}\]'],
+    ('qrd', 'bist'): [r'set_case_analysis \S+ \[get_pins \{[^}]*u_bist\.(busy|west_en|south_en)\\?[$/]'],
+}
+
+# Registers that a mode holds, with their RTL value.
+HELD_REGISTERS = {
+    ('qrd', 'func'): {'u_bist.busy': 0, 'u_bist.west_en': 0, 'u_bist.south_en': 0},
 }
 
 
@@ -138,6 +150,28 @@ def check_sdc(path, level, mode):
            'no port delays')
     for mark in MODE_MARKS[(level, mode)]:
         expect(re.search(mark, content), f'not the {mode} mode ({mark} missing)')
+    for mark in FREE_MARKS.get((level, mode), []):
+        expect(not re.search(mark, content), f'not the {mode} mode ({mark} found)')
+    # A flop with only QN carries the inverse of its register's value there.
+    held = held_pins(content)
+    for register, value in HELD_REGISTERS.get((level, mode), {}).items():
+        pins = [(pin, held[(name, pin)]) for name, pin in held if name.split('$')[0] == register]
+        expect(pins, f'not the {mode} mode ({register} has no case value)')
+        for pin, written in pins:
+            expect(pin in ('Q', 'QN'), f'{register}/{pin} has no known polarity')
+            wanted = value ^ (pin == 'QN')
+            expect(written == str(wanted), f'{register}/{pin} is held at {written}, but {register} is {value} '
+                                           f'in {mode}, so the pin is {wanted}')
+
+
+# The case value of each pin, by register and pin name.
+def held_pins(content):
+    held = {}
+    for value, names in re.findall(r'^set_case_analysis (\S+) \[get_pins \{([^}]*)\}\]', content, re.M):
+        for name in names.replace('\\', '').split():
+            register, _, pin = name.rpartition('/')
+            held[(register, pin)] = value
+    return held
 
 
 def check_csv(path, script, columns):

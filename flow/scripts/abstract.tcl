@@ -37,7 +37,11 @@ if {$::env(VIEW) eq "lef"} {
   close $sdc
 
   # The view carries the routed clock tree and the extracted wires, with
-  # only this corner's libraries loaded.
+  # only this corner's libraries loaded. It is written in bist, where
+  # bist_en is free at speed, so that bist_en keeps its setup and hold arcs
+  # and the top times the enable's broadcast. The port register stops the
+  # case value of func, so every other arc is the same in both modes.
+  set ::SIGNOFF_MODE bist
   set ::clock_tree_built 1
   read_constraints $view_sdc
   read_spef $results/6_final.spef

@@ -318,6 +318,12 @@ proc check_constraints {} {
   set block [ord::get_db_block]
   set kept {}
   foreach line [split $text \n] {
+    # Messages that the timer prints while it updates are no findings of
+    # check_setup. They are kept in the log.
+    if {[regexp {^\[(WARNING|INFO) } $line]} {
+      puts $line
+      continue
+    }
     set name [string trim $line]
     set bterm [$block findBTerm $name]
     if {$bterm ne "NULL" && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} continue
