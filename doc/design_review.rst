@@ -106,9 +106,10 @@ that must show the fix. Run names are the testbench's ``+test=`` values.
        next slot's anchors overwrite it, and every later vector of the
        running slot for that engine is dropped.
      - high
-     - A readable bank is freed only after a vector of a newer slot has
-       been accepted at the rx port and its own slot's vectors have
-       drained.
+     - A readable bank is freed only after the newest slot has moved
+       past its slot and its own slot's vectors have drained. The newest
+       slot moves with a vector of a newer slot at the rx port, or with
+       anchor 0 of the slot after next, never with the next slot's.
      - est_ahead
    * - C2
      - A core reset strikes in the middle of a slot's anchors. An engine
@@ -125,10 +126,11 @@ that must show the fix. Run names are the testbench's ``+test=`` values.
        request to 0 while the reg_clk side keeps it at 1, so the last
        register write (a BIST start, say) runs again.
      - high
-     - The request crosses as a four-phase level that rests at 0. The
-       clk side acts only after seeing the level low since its reset
-       and acknowledges a stale request without effect.
-     - reg_reset
+     - The request crosses as a four-phase level that rests at 0. A
+       request that is high at the clk side in the first cycle of its
+       reset is stale and is acknowledged without effect once the core
+       is up.
+     - reg_reset, reg_core_reset
    * - C4
      - Scan capture (scan_mode 1, scan_en 0) is timed in no mode, so the
        SRAM bypass path into the read register is never checked for
@@ -328,3 +330,63 @@ electrical), the clock slew of the new leaf sink at TT (sign-off clocks),
 and the skew of the output-port registers on the joined leaf, which
 clknet_leaf_118 also clocks (make eco-clock-check compares the port
 registers' earliest and latest arrival too).
+
+Release 1.2 against the documents
+---------------------------------
+
+Release 1.2 was read against the requirements, the interface and the
+specification. Four defects of the RTL and two of the constraints were
+found, and release 1.3 repairs them. Each RTL row has a testbench run
+that fails on release 1.2's RTL and passes on release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A slot's first vectors come while beat 0 of its anchor 0 waits at
+       est, or between the two beats. They are dropped, because the slot
+       counts as arriving only from beat 1.
+     - high
+     - A slot is announced from the presentation of beat 0 of its
+       anchor 0, and its vectors are held from then on.
+     - announce
+   * - D2
+     - Two slots in a row have anchors and no vectors. The third slot's
+       start word finds both banks taken, and est stays closed for good.
+     - high
+     - Anchor 0 of slot n makes n - 1 the newest slot, which frees the
+       banks of n - 2 once its vectors have drained.
+     - idle_slots, slots
+   * - D3
+     - A slot number is sent again from anchor 0 after a cut. Two banks
+       carry the same slot, and vectors read the cut copy.
+     - high
+     - A start word takes the bank that already carries its slot, once
+       that slot's vectors have drained.
+     - resend
+   * - D4
+     - A register access raised just after a short core reset is
+       accepted before the reg_clk side sees the reset, and is answered
+       without effect.
+     - high
+     - Only a request that is high at the clk side when its reset takes
+       hold is stale. Later ones run once after the reset.
+     - reg_core_reset
+   * - D5
+     - The top's func and bist modes hold the BIST state at inverted
+       values, since the flops have only QN.
+     - medium
+     - Each case value follows its pin's polarity, found by query.
+     - sign-off timing of func, the hand-off views' check
+   * - D6
+     - The BIST enable broadcast to the engines is timed at speed in no
+       mode.
+     - medium
+     - bist leaves the enable free at both levels.
+     - sign-off timing of bist, flat timing

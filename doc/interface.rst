@@ -107,7 +107,9 @@ Top-level ports
      - in
      - 1
      - south
-     - register port clock, 5.0 ns, asynchronous to clk
+     - register port clock, 5.0 ns, asynchronous to clk. It may stop
+       while no access is in progress: the data path needs clk alone,
+       and DROPPED and STATUS read right once reg_clk runs again.
    * - reg_rst_n
      - in
      - 1
@@ -177,14 +179,26 @@ first, and a beat 1 without a beat 0 before it is accepted and discarded.
 
 The estimator delivers the anchors of a slot in ascending order, 0 to
 272, and presents anchor 0 of slot n before the first vector of slot n.
-The block takes that vector and holds it, with rx_ready low, until the
-slot's anchors are complete. est and rx are independent, and the upstream
-must never hold rx traffic back waiting for est_ready or for the rest of
-a slot's anchors. Where a slot has anchors but no vectors, the next
-slot's anchors wait for a bank until that slot's first vector has been
-taken, because only a vector of a newer slot frees a bank. est_ready can stay low while both banks of an
-engine hold anchors whose vectors have not finished. It falls once the
-anchor unit holds one anchor in its input and one in work.
+The first vector may follow beat 0 of anchor 0 at once, also while
+est_ready is low or before beat 1. The block takes that vector and holds
+it, with rx_ready low, until the slot's anchors are complete. est and rx
+are independent, and the upstream must never hold rx traffic back
+waiting for est_ready or for the rest of a slot's anchors.
+
+The estimator can run one slot ahead of the vectors. Once anchor 0 of
+slot n + 2 has been accepted, vectors of slot n are dropped and counted,
+and the banks of slot n are freed when its queued vectors are done. The
+router decides on a vector two or more cycles after taking it, so a
+vector taken in the last cycles before that acceptance can be dropped
+too. Any
+number of slots may have anchors and no vectors. A slot number may be
+sent again from anchor 0, after a cut or a complete copy: its new
+anchors replace the old ones, and its vectors that the router decides
+on after the new anchor 0 is presented read the new anchors. est_ready stays low while a
+new slot's start word waits for a bank, that is while the vectors of
+both slots in an engine's banks can still come or are still queued. It
+also falls once the anchor unit holds one anchor in its input and one
+in work.
 
 Received vectors
 ~~~~~~~~~~~~~~~~
@@ -223,7 +237,9 @@ reg_req with reg_write, reg_addr and reg_wdata stable; the block raises
 reg_ack, with reg_rdata valid for a read; the host lowers reg_req; the
 block lowers reg_ack. The host may change the other inputs only while
 reg_req is low. An access takes about ten reg_clk cycles. reg_ack stays
-low while either domain is in reset, and a request is not accepted then.
+low while either domain is in reset, apart from the first edges after
+rst_n or reg_rst_n falls (see Resets), and a request raised during a
+reset waits until the port is up again.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -253,11 +269,12 @@ low while either domain is in reset, and a request is not accepted then.
      - ID
      - read
      - 31:16: 0x5152. 15:8: major revision. 7:0: minor revision.
-       Release 1.2 reads 0x5152_0102.
+       Release 1.3 reads 0x5152_0103.
 
 Other addresses read 0 and ignore writes. Writes to read-only registers
-are ignored. Release 1.1 reads 0 at 0x04 and in STATUS bit 4, so software
-tells the releases apart by the ID.
+are ignored. Release 1.2 reads 0x5152_0102 at 0x04, and release 1.1
+reads 0 there and in STATUS bit 4, so software tells the releases apart
+by the ID.
 
 Idle and BIST
 ~~~~~~~~~~~~~
@@ -312,15 +329,29 @@ so that its synchronizer sees it.
        det_valid are low during that time and until the units behind
        them are ready again, so no transfer is accepted while the logic
        behind a port is in reset. A transfer in the edges before the reset
-       takes hold can be accepted and is then lost. A register access in flight completes on the port: a write
-       has either taken effect before the reset or is discarded, and a
-       read returns the register or 0. An access is never executed twice.
+       takes hold can be accepted and is then lost.
+
+       The register port accepts a request at the first rising reg_clk
+       edge at which reg_req is high, the previous access's acknowledge
+       has returned to 0 and the port is up. A request that it accepted
+       at least one clk cycle before rst_n fell has either taken effect
+       before the reset or is acknowledged without effect, a read then
+       returning 0. A request accepted later, or raised while rst_n is
+       low, is executed once after the reset. The port is up 43 to 48 ns
+       after rst_n rises: a request raised earlier waits and is then
+       executed once. reg_ack falls within 18 ns after rst_n falls. An
+       access is never executed twice. These rules hold for reg_clk
+       periods up to 10 ns.
    * - reg_rst_n alone
-     - Clears the reg_clk side: reg_ack falls and a pending request is
-       abandoned. If it had already reached the clk side it completes
-       there, else it has no effect. Registers and the clk domain are
-       unchanged, DROPPED and STATUS.DROP_SEEN included. No request is accepted until the clk side has returned
-       its acknowledge to 0.
+     - Clears the reg_clk side: reg_ack falls within three reg_clk edges
+       after reg_rst_n falls, and a pending request is abandoned. If it
+       had already reached the clk side it completes there, else it has
+       no effect. Registers and the clk domain are unchanged, DROPPED and
+       STATUS.DROP_SEEN included. reg_req must be low while reg_rst_n is
+       low. A request raised after reg_rst_n rises is accepted once the
+       clk side has returned its acknowledge to 0. A request held high
+       through reg_rst_n is taken then as a new access, so one that had
+       already reached the clk side runs a second time.
    * - both
      - Each domain as above. The first access after both resets end is
        accepted once both are out of reset.
@@ -377,7 +408,9 @@ handshake never needs a second cycle. All signals are on clk.
    * - anc_valid, anc_ready
      - in, out
      - 1, 1
-     - anchor word handshake
+     - anchor word handshake. After a start word that finds no free
+       bank, the engine takes that word and one more, then holds
+       anc_ready low until a bank is free.
    * - anc_start
      - in
      - 1

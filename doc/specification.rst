@@ -138,8 +138,11 @@ The unit has one CORDIC pipeline with one iteration a stage, because two
 dependent 24-bit additions take about 1,050 ps at SS. A rotation follows
 its vectoring one cycle behind and takes the direction bits as they pass
 each stage. A scoreboard holds back an operation whose operands are still
-in the pipeline. An anchor takes 265 cycles sustained, against the mean
-interval of 1,831, with one more anchor buffered at the input. Because
+in the pipeline. Between accepted anchors, at the full est rate, an anchor
+that uses its group's order takes 257 cycles, one that computes the order
+(anchor k with k mod 4 = 0) 293, and a shared anchor 5 more (262 and
+298), 266.2 on average over a slot. The mean interval is 1,831, and one
+more anchor is buffered at the input. Because
 rotations keep every column norm, the matrix registers hold A in 21 bits
 and Q^H in 19, and the exponent never exceeds 5.
 
@@ -297,10 +300,14 @@ of its anchors.
   It takes a free bank and tags it with the slot. A bank is free when it
   is empty, when it is still filling (its slot was cut short and can
   never complete, because anchors arrive in order), or when it is
-  readable, a vector of a newer slot has been accepted at the rx port
-  since that bank was written, and no vector of its slot is queued or in
+  readable, the newest slot seen by the engine has become newer than its
+  slot since it was written, and no vector of its slot is queued or in
   the lanes. Where both banks are free, the empty or filling one is taken
   first, then bank 0.
+- A start word of a slot that a bank already carries, filling or
+  readable, takes that bank instead, once no vector of the slot is queued
+  or in the lanes. The new anchors replace the old ones, and two banks
+  never carry the same slot.
 - A bank becomes readable when all 245 words of its slot have been
   written.
 - A vector reads only the readable bank whose tag equals its slot.
@@ -320,25 +327,40 @@ or a BIST run in between. An anchor that does not continue a whole slot
 and so are the later anchors of its slot, which never reach an engine. A
 whole slot is arriving from the acceptance of its anchor 0 until its last
 word has been accepted by engine 7, and complete from then on. A gap cuts
-an arriving slot short, and it is no longer arriving.
+an arriving slot short, and it is no longer arriving. A slot is announced
+while beat 0 of its anchor 0 is presented on est, whether est_ready is
+high or not, and while that beat, once accepted, waits for its beat 1.
 
-A received vector of slot v is taken at the rx port and then
+A slot number may be sent again from anchor 0, after a cut or after its
+earlier copy completed. The new copy is arriving as any other, and its
+anchors replace the old ones in every engine.
+
+A received vector of slot v is taken at the rx port, mapped, and then
+decided on, two or more cycles later, by the state at that point:
 
 - dropped and counted when its tone is above 3,275 or v is older than the
-  newest slot accepted at the rx port before it, because vectors arrive
-  in slot order;
+  newest slot, because vectors arrive in slot order;
+- otherwise held in the router, with rx_ready low, while v is announced
+  or arriving;
 - otherwise forwarded to its engine when v is one of the two newest
   complete slots;
-- otherwise held in the router, with rx_ready low, while v is the slot
-  whose anchors are arriving and that slot is still whole;
 - otherwise dropped and counted, which is the case after a core reset or
   BIST run in mid-slot and for a slot whose anchors never arrived.
 
-Every vector taken, dropped or not, that is not older than the newest
-slot updates the newest slot that the engines see. A held vector
-therefore frees the banks of older slots, which matters when a slot has
-anchors but no vectors: the next slot's anchors then wait for a bank
-until that slot's first vector has been taken.
+A slot's first vector may thus come as soon as beat 0 of its anchor 0 is
+presented, and it waits in the router until the slot is complete. A
+vector of a slot sent again waits for the new copy and reads its anchors.
+
+The newest slot that the engines see moves in two ways. Every vector
+taken, dropped or not, that is not older than the newest slot makes its
+slot the newest, so a held vector frees the banks of older slots. And
+the acceptance of anchor 0 of slot n makes slot n - 1 the newest, when it
+is newer. Two banks cannot hold a third slot, so the vectors of slot
+n - 2 end there and its banks are freed once its queued vectors are done.
+The estimator can therefore run one slot ahead of the vectors, and any
+number of slots can have anchors and no vectors. The router moves the
+newest slot only with its bus to the engines empty, so that every vector
+forwarded before the move is queued in its engine and keeps its bank.
 
 Gather
 ------
@@ -414,10 +436,17 @@ runs at 5.0 ns and is asynchronous to clk.
      - scan_mode 0, scan_en 0, BIST enable 0
    * - bist
      - 1.0 ns
-     - scan_mode 0, scan_en 0, BIST enable 1
+     - scan_mode 0, scan_en 0, BIST enable free
    * - shift
      - 10 ns
      - scan_mode 1, scan_en free
+
+The BIST enable (the controller's busy register, its two arm copies and
+each engine's bist_en) rises when a run starts and falls when it ends,
+both at the full clock rate. It is therefore free in bist, which times
+the enable's broadcast to the engines and the paths of a starting run,
+and held only in func, where no run is busy. The case values sit on the
+registers' output pins at the polarity of each pin.
 
 scan_en is left free in the scan mode so that one mode times both shift
 and capture. With scan_en held at 1, the path from the SRAM write data
@@ -440,11 +469,17 @@ returns as a level through a two-stage synchronizer. Both levels rest at
 0, and the reg_clk side starts a request only when the returned
 acknowledge is 0.
 
-The clk side executes a request only when it has seen the request level
-at 0 since its own reset. A request that is already high when the core
-leaves reset is acknowledged without effect, so a core reset never
-repeats an access. The core's reset state is also synchronized into
-reg_clk so that reg_ack stays low while either domain is in reset.
+The request synchronizer has no reset, so the clk side knows in the
+first cycle of its reset whether a request was in flight. Such a request
+is marked stale and, once the core is up, acknowledged without effect
+and with read data 0, so a core reset never repeats an access. A request
+that reaches the clk side later, because the reg_clk side accepted it
+before it saw the reset, is executed once the core is up. The clk side
+stays shut for 32 cycles after its reset, longer than the reg_clk side
+needs to finish sampling an acknowledge that the reset cut short. The
+core's state after that hold-off is synchronized into reg_clk, and the
+reg_clk side accepts a request only while it sees the core up, so that
+reg_ack stays low while the core is in reset.
 
 Scan
 ----
@@ -739,188 +774,6 @@ tree and unobservable to equivalence. A free spare flop is in no scan
 chain (release 1.2 puts the flop of corner_14 into chain 5). A
 generated list of every spare (level, instance, cell, location) goes
 into the hand-off, and cell counts give the spares apart.
-
-Release 1.2 metal ECO
----------------------
-
-Release 1.2 adds STATUS bit 4 (DROP_SEEN) and the ID register at 0x04
-(see the interface). We make the change in metal alone on release 1.1's
-final top, whose base layers are taken as fixed. Release 1.1's RTL and
-scripts stay as they are. The RTL and testbench changes are patches that
-make applies to a copy, and the layout change is a stage on release 1.1's
-routed database (flow/scripts/metal_eco.tcl with the plan in
-flow/qrd_eco/patch.tcl). The engine does not change.
-
-Function
-~~~~~~~~
-
-The RTL adds one register, drop_seen, in reg_file, and two arms of the
-read multiplexer. In the gates we keep release 1.1's logic and add to it:
-
-- drop_seen's next state is core_rst_n & (drop | (drop_seen & !clear)),
-  where clear is a write to DROPPED. Release 1.1 already forms "core reset
-  or clear" for DROPPED, inverted by an INVx2 (_24490_), and the core
-  reset itself (net13652, high while asserted).
-- read_data loads taken ? (armed & !write ? access_rdata : 0) : read_data.
-  At 0x04 release 1.1's multiplexer gives 0, so for each one-bit of the ID
-  (bits 1, 8, 17, 20, 22, 24, 28 and 30) the new next state is the old one
-  XOR id_read, where id_read = taken & armed & !write & (address == 0x04).
-  An XOR2 or a NOR2 followed by an INVx2 makes that OR.
-- STATUS bit 4 is the same with taken & (armed & !write & address == 0x01)
-  & drop_seen. Release 1.1 forms the select without taken (_24339_).
-
-The drop event is release 1.1's net18991, the BUFx3 copy of the router's
-drop (decide & discard) that DROPPED's counter reads. It therefore counts
-every drop, the saturated ones and the drops at the end of a BIST run
-included.
-
-Gates and spares
-~~~~~~~~~~~~~~~~
-
-Release 1.1's flops store their value and give it inverted on QN. The
-patch reads these release 1.1 nets, each checked against its driver by
-the stage:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Driver
-     - Function
-   * - _24316_, _24313_
-     - INVx1
-     - access_addr[0], access_addr[1]
-   * - _05479_
-     - QN of access_addr[2]
-     - !access_addr[2]
-   * - _24604_
-     - INVx1
-     - access_addr[3]
-   * - _24312_
-     - AND4x1
-     - access_addr[7:4] == 0
-   * - _25861_, _24310_
-     - INVx1
-     - access_write, armed
-   * - net14600
-     - BUFx2
-     - taken
-   * - _24339_
-     - AND4x1
-     - armed & !access_write & access_addr == 0x01
-   * - _24490_
-     - INVx2
-     - !(core reset | write to DROPPED)
-   * - net18991
-     - BUFx3
-     - drop
-   * - net13652
-     - BUFx2
-     - core reset, high while asserted
-
-An AOI21 with A1 and A2 joined serves as a NOR2,
-and an OAI21 with A2 left on the tie net as a NAND2, so that the
-timing-critical gates fit into the clusters nearest the register port.
-Distances are from the mean of the nine read_data flops (136.8, 7.3 um)
-to the cluster's middle.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster
-     - Distance
-     - Roles (cell: function)
-   * - corner_04
-     - 28.5 um
-     - NAND2: load_n = NAND(net14600, _24310_). NOR2: id_load =
-       NOR(_25861_, load_n). OAI21: id_high_n = NAND(id_load, _24312_).
-       AOI21: id_read = NOR(id_address_n, id_high_n). BUFx12f: drives
-       id_read to the bits. XOR2: STATUS bit 4, XOR(its D net,
-       status_bit).
-   * - corner_03
-     - 55.9 um
-     - AOI21: id_low = NOR(_24316_, _24313_). NOR2: id_middle =
-       NOR(_05479_, _24604_). NAND2: id_address_n = NAND(id_low,
-       id_middle). OAI21: status_select = NAND(_24339_, net14600). XOR2:
-       bit 8.
-   * - corner_14
-     - 71.7 um
-     - SDFHx1: the drop_seen register, QN = !drop_seen. INVx2:
-       drop_seen from QN. AOI21: hold_n = !((drop_seen & _24490_) |
-       net18991). NOR2: next state = NOR(net13652, hold_n). XOR2: bit 17.
-   * - corner_02
-     - 83.2 um
-     - AOI21: status_bit = NOR(status_select, QN of the register). NOR2
-       and INVx2: bit 20. XOR2: bit 22.
-   * - corner_13
-     - 99.1 um
-     - NOR2 and INVx2: bit 24. XOR2: bit 28.
-   * - corner_01
-     - 110.5 um
-     - XOR2: bit 30.
-   * - corner_24
-     - 114.8 um
-     - XOR2: bit 1.
-
-For a bit, XOR(its D net, id_read) replaces its D net on the flop, or
-NOR2 and INVx2 make OR(its D net, id_read). That is 25 spares in seven
-clusters: 7 XOR2, 4 AOI21, 5 NOR2, 2 NAND2, 2 OAI21, 3 INVx2, 1 BUFx12f
-and 1 SDFHx1. A first draft took the nearest
-free spare of a plain NAND2, NOR2 or XOR2 for each gate, in nine clusters.
-It put an XOR2 145 um from its flop, whose 19 fF gave 316 ps of slew at
-SS and -27 ps of setup, and strung the id_read gates across four clusters.
-The plan above uses both the XOR2 and the NOR2 of the nearer clusters for
-the bits instead, so that no XOR2 stands further than 115 um from the
-register port.
-
-The drop_seen logic sits in corner_14, beside the route of net18991 from
-the router down to the register file, because drop arrives late (DROPPED's
-counter has 155 ps of setup slack in release 1.1).
-
-Clock, reset and scan
-~~~~~~~~~~~~~~~~~~~~~
-
-The new register is the SDFHx1 of corner_14. It joins the register
-tree's leaf whose buffer is nearest, clknet_leaf_118_clock_delay_net_0,
-which grows from 18 to 19 registers. Its reset is synchronous through the
-core reset, as for every register of the top. It joins clk chain 5 by
-metal between u_bist.south_en and u_bist.busy: it takes south_en's QN on
-SI and scan_en's buffer net of busy on SE, and busy's SI takes its QN.
-Chain 5 grows from 844 to 845 flops, under the 900 limit, and since each
-stage inverts, its pattern at scan_out is inverted against release 1.1.
-The stage writes the new chain map, from which the scan shift check and
-the hand-off's chain map follow.
-
-Routing
-~~~~~~~
-
-The stage connects the patch and then routes only the nets whose pins
-changed: 31 release nets (the 12 nets that the patch reads, the 9 read
-data D nets, the chain net, the scan enable net, the clock leaf and the 7
-tie nets of the used clusters) and the 25 new nets, 56 in all. The router
-stays between M2 and M7, so M8 and M9 and the supply nets keep every
-shape. No cell is added, removed, moved or resized. The clock trunk and
-the register tree keep their wires outside the joined leaf, so every
-engine's arrival and the register skew must stay within 1 ps of release
-1.1's at SS and FF (make eco-clock-check).
-
-The ECO's own sign-off configuration includes the top's locked limits
-unchanged. Its [frozen] table starts from release 1.1's final top
-(build/qrd/6_final.def, commit a1751a9) and keeps the base layers, the
-ports, the pins, their order and the outline, and every shape on M8, M9
-and their vias V7 and V8. Its own targets are cells_added,
-cells_removed, cells_moved and cells_resized of 0, and nets_rerouted of
-at most 112, twice the 56 nets that the plan reconnects.
-
-Timing of the patch
-~~~~~~~~~~~~~~~~~~~
-
-On the flow's extraction of the ECO run of the plan (run 20c), the
-paths through the patch keep at least 133.6 ps of setup at SS and 66.1
-ps of hold at FF, against release 1.1's 379 to 498 ps of setup into the
-read_data bits. The loss is the wire to the clusters and back. The leaf's
-registers arrive within 1.5 ps of each other at SS and 1.6 ps at FF,
-against 0.9 and 1.0 ps before.
 
 Timing rules
 ------------

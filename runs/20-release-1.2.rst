@@ -2,7 +2,7 @@ Release 1.2 metal ECO
 =====================
 
 Release 1.2 adds STATUS.DROP_SEEN and the ID register to release 1.1's top
-in metal alone (specification, section Release 1.2 metal ECO). The ECO
+in metal alone (specification at commit c352731, section Release 1.2 metal ECO). The ECO
 stage (``flow/scripts/metal_eco.tcl`` with ``flow/qrd_eco/patch.tcl``)
 reads release 1.1's final top, reconnects spares and nets, routes the
 changed nets on M2 to M7 and writes build/qrd_eco. Each run below started
