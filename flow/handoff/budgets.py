@@ -31,10 +31,14 @@ def read_config(path):
     with open(path, 'rb') as file:
         config = tomllib.load(file)
     entries = []
+    modes = []
     includes = config.get('include', [])
     for include in [includes] if isinstance(includes, str) else includes:
-        entries += read_config(include)[1]
+        included, included_entries = read_config(include)
+        entries += included_entries
+        modes += included.get('mode', [])
     entries += config.get('timing', {}).get('port', [])
+    config['mode'] = modes + config.get('mode', [])
     return config, entries
 
 
