@@ -13,7 +13,7 @@ TABLES = {
     'chain_map.csv': ('chain_map.py', ['level', 'chain', 'clock', 'scan_in', 'scan_out', 'length', 'position',
                                        'instance', 'through']),
     'spare_map.csv': ('spare_map.py', ['level', 'region', 'cluster', 'instance', 'cell', 'x_um', 'y_um',
-                                       'orientation', 'state', 'drives', 'inputs']),
+                                       'orientation', 'state', 'function', 'drives', 'inputs']),
     'budgets.csv': ('budgets.py', ['level', 'mode', 'corner', 'ports', 'direction', 'clock', 'check', 'budget_ns',
                                    'limit_ns', 'limit_from', 'slack_ns', 'found', 'port_path_ns', 'worst_path']),
 }
