@@ -23,3 +23,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 19g-release-qrd_engine,2026-12-24,sign-off,0.0486,0.000,0.0088,,0,4655.5,29900
 19g-release-qrd,2026-12-24,sign-off,0.0400,0.000,0.0052,,0,5966.0,44117
 20d-release-qrd_eco,2026-12-24,sign-off,0.0400,0.000,0.0052,,0,,44117
+21-release-qrd_engine,2026-12-25,sign-off,0.0674,0.000,0.0101,,0,4675.5,29789
+21-release-qrd,2026-12-25,sign-off,0.0151,0.000,0.0051,,0,5841.3,37155
