@@ -131,7 +131,8 @@ handoff: $(HANDOFF_VIEWS)
 # map on an engine stitcher map with two flops of chain 0 traded, and the
 # budgets on a copy of the top's timing without the det_valid slacks of
 # func at SS. Each must fail. The copy of the views is hard-linked, so the
-# emptied view is replaced, never truncated.
+# emptied view and the tables that the broken runs write are removed first,
+# never truncated, and the views in build/handoff stay as they were.
 HANDOFF_BROKEN := $(HANDOFF)/broken
 
 handoff-broken:
@@ -150,6 +151,7 @@ handoff-broken:
 	else \
 	  echo "the view check did not catch the emptied Liberty"; exit 1; \
 	fi
+	rm $(HANDOFF_BROKEN)/chain_map.csv $(HANDOFF_BROKEN)/budgets.csv
 	awk -F, -v OFS=, 'NR == 101 { first = $$0; next } \
 	  NR == 102 { split(first, held, ","); print held[1], held[2], held[3], $$4; print $$1, $$2, $$3, held[4]; next } \
 	  { print }' $(HANDOFF_ENGINE)/scan_chains.csv >$(HANDOFF_BROKEN)/scan_chains.csv
