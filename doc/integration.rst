@@ -10,28 +10,27 @@ detector fills the notch to the northeast and takes the 416-bit result
 link on the notch's two inner edges. The ports are listed in *Interface*,
 section Top-level ports, and are not repeated here.
 
-Release 1.1 keeps the floorplan and the grid of release 1.0. The top's
-clock is now a planned trunk (section Clock structure below), the long
-buses carry repeater stations, both levels carry spare cells, and the
-top's hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which
-every other repair leaves alone (the top holds 998 of them). The engine's
-BIST collar now compares the bank's read data after the scan bypass
-(section Scan). That change added 36 um2 of cells, and since the engine's
-width follows its cell area, the engine is 14 sites (0.756 um) wider than
-in release 1.0 and the arm and the notch have moved east with it. The
-clk pin has moved, and so have rst_n and most of the west and south pins
-that the pin placer set around it.
+Release 1.3 (section Release 1.3 below) keeps the floorplan, the grid and
+the clock structure of release 1.1. The top's clock is a planned trunk
+(section Clock structure below), the long buses carry repeater stations,
+both levels carry spare cells, and the top's hold repair may use the kit's
+delay cells HB1xp67 to HB4xp67, which every other repair leaves alone (the
+top holds 832 of them). The engine's BIST collar compares the bank's read
+data after the scan bypass (section Scan).
 
 The outline and pins below were read from the final layout of the top
-(build/qrd/6_final.def of the release run, run 19g), routed on 2026-12-24
-with the flow of a1751a9, the M8 and M9 mesh and the checkerboard bumps.
-The top's figures come from its full sign-off run on that layout
-(build/signoff/make/qrd) and the engine's from its own full run
-(build/signoff/make/qrd_engine). Both levels ended in SIGNOFF PASS, and
-the project's scan shift, reset and flat timing checks and its 13 targets
-passed. Budgets come from flow/constraints/qrd.sdc and qrd_engine.sdc, and
-the grid from flow/qrd/pdn.tcl and flow/qrd/config.tcl. Figures that rest
-on the SRAM's typical-only view are marked (est.).
+(build/qrd/6_final.def of the release run, run 21), laid out on
+2026-12-25 from commit f9cce1c with the M8 and M9 mesh and the
+checkerboard bumps. The top's figures come from its full sign-off run on
+that layout (build/signoff/make/qrd) and the engine's from its own full
+run (build/signoff/make/qrd_engine). Both levels ended in SIGNOFF PASS,
+and the project's scan shift, reset and flat timing checks and its 13
+targets passed. The hand-off views and maps were written afterwards in
+the same clone at commit df2ae08, whose three changes after f9cce1c
+touch only the hand-off scripts. Budgets come from flow/constraints/qrd.sdc and
+qrd_engine.sdc, and the grid from flow/qrd/pdn.tcl and
+flow/qrd/config.tcl. Figures that rest on the SRAM's typical-only view
+are marked (est.).
 
 Outline and notch
 -----------------
@@ -78,19 +77,19 @@ the layers below it. M8 and M9 carry the supply mesh alone, which covers
 The long buses from the corner to e4 and e7, and from the merge nodes in
 the column and the strip to the final stage, are repeated by stations of
 BUFx8 (LVT), one buffer a bit in every column channel and in the strip
-above e5, e6 and e7. The final layout holds 5,553 of them. The ECO
-strengthened one of them (in ch01) to a BUFx12f.
+above e5, e6 and e7. The final layout holds 5,553 of them.
 
 Pins
 ----
 
 The signal pins lie on the tracks at the die edge, at least two tracks
 apart. clk is fixed on the corner's west edge, 3 um below the strip's
-north edge, next to the root of the clock trunk. The other west and south
-pins were placed by the router's pin placer along the corner's edges and,
-on the south, the gap beside it. They stop 1 um short of e5. The detector
-pins are drawn at fixed positions, 0.4 um long, and end 0.1 um short of
-the notch edge, so the detector's wires reach them across that 0.1 um.
+north edge, level with the root of the clock trunk. The other west and
+south pins were placed by the router's pin placer along the corner's edges
+and, on the south, the gap beside it. They stop 1 um short of e5. The
+detector pins are drawn at fixed positions, 0.4 um long, and end 0.1 um
+short of the notch edge, so the detector's wires reach them across that
+0.1 um.
 
 .. list-table::
    :header-rows: 1
@@ -108,18 +107,18 @@ the notch edge, so the detector's wires reach them across that 0.1 um.
    * - rst_n
      - 1
      - west
-     - M6
-     - y = 78.656 to 78.688
+     - M4
+     - y = 127.632 to 127.656
    * - est_*
      - 272
      - west
-     - M4 (156), M6 (116)
-     - y = 82.112 to 128.480
+     - M4 (150), M6 (122)
+     - y = 83.088 to 128.480
    * - rx_*
      - 150
      - west
-     - M4 (84), M6 (66)
-     - y = 91.968 to 125.448
+     - M4 (95), M6 (55)
+     - y = 92.016 to 123.872
    * - det_data[205:0]
      - 206
      - notch, west inner edge (the gap above the corner), x = 136.228 to
@@ -135,12 +134,12 @@ the notch edge, so the detector's wires reach them across that 0.1 um.
    * - reg_* except reg_wdata[31:1]
      - 46
      - south
-     - M5, M7
-     - x = 132.800 to 140.384
+     - M5 (13), M7 (33)
+     - x = 131.568 to 142.944
    * - reg_wdata[31:1]
      - 31
      - south
-     - M5, M7
+     - M5 (18), M7 (13)
      - x = 1.088 to 2.760
    * - scan_en, scan_mode, scan_in, scan_out
      - 146
@@ -153,11 +152,11 @@ the notch edge, so the detector's wires reach them across that 0.1 um.
      - M9 straps
      - over the whole L
 
-The est and rx pins interleave along the west edge, and clk lies among
-them. Only bit 0 of reg_wdata is read, because bit 0 of CONTROL is the
-only writable register bit, and the other 31 pins can be tied. Besides
-the M9 straps, the supply pins of the DEF include the ends of the M8
-straps and of the M1 and M2 rails at the die edge.
+The est and rx pins interleave along the west edge, and clk and rst_n
+lie among them. Only bit 0 of reg_wdata is read, because bit 0 of CONTROL
+is the only writable register bit, and the other 31 pins can be tied.
+Besides the M9 straps, the supply pins of the DEF include the ends of the
+M8 straps and of the M1 and M2 rails at the die edge.
 
 Clocks and resets
 -----------------
@@ -170,11 +169,11 @@ Clocks and resets
      - Period
      - Registers
    * - clk
-     - west, M4, y = 126.48 um
+     - west, M4, y = 126.492 um
      - 1.0 ns in func and bist, 10 ns in shift
-     - 5,906 at the top, 5,916 in each engine
+     - 5,923 at the top, 5,916 in each engine
    * - reg_clk
-     - south, M5, x = 136.176 um
+     - south, M5, x = 136.668 um
      - 5.0 ns in all modes, asynchronous to clk
      - 51, the register port
 
@@ -190,12 +189,12 @@ corner's north edge below e0's clock pin. The root feeds three branches:
 
 - The register tree, built by the tree builder for the top's own
   registers and clock gates in the corner, the strip and the channels. It
-  starts with its own BUFx16f and a chain of three BUFx4 delay buffers,
+  starts with its own BUFx16f and a chain of four BUFx4 delay buffers,
   which hold the engines' insertion delay in the part of the tree that
   every top register shares.
-- The column trunk, which runs up on M7 near x = 67 um, over the engines'
-  clock pins, with a BUFx12f station in the gap, in ch12 and in ch34
-  (y = 135.3, 347.2 and 560.0 um, about 212 um apart).
+- The column trunk, which runs up on M7 between x = 67 and 75 um, over
+  the engines' clock pins, with a BUFx12f station in the gap, in ch12 and
+  in ch34 (y = 135.3, 347.5 and 559.7 um, about 212 um apart).
 - The arm trunk, which runs east on M6 in the strip, 6 um above the arm's
   clock pins, with a BUFx12f station above the pin of e5, e6 and e7
   (x = 215.9, 364.5 and 513.1 um, about 149 um apart).
@@ -207,36 +206,35 @@ twice the spacing (0.032 um wires at 0.064 um spacing on M6 and M7), and
 the flow keeps them from repair. The register tree was built before the
 trunk, with the engines' pins off the net.
 
-The router kept neither the rule nor the line of the column trunk
-everywhere. Between the stations in ch12 and ch34 it drew 95 um of the
-trunk at the default width and spacing (TAPER in the DEF). Between the
-gap and ch12 the trunk leaves its line, to x = 60 um over e0 and
-x = 96 um over e1, with 73 um of jogs on M6, and the router reported
-that net (clock_column_1_net) as missing its planned layers or lengths.
+The router kept the rule on the trunk's runs and wrote only short pin
+access pieces at the default width (TAPER in the DEF). Between the
+stations in ch12 and ch34 the column trunk leaves its line, to
+x = 72.4 um over e2 and x = 74.1 um over e3, with 13 um of jogs on M6.
 
 Every engine is balanced to the mean clock arrival at the top's
 registers. An engine's register arrival is the arrival at its clk pin plus
 the insertion delay of its view. At the clock tree stage e3 and e4 came
-out late, so the balance lengthened the root chain from one buffer to
-three and padded the early engines with delay buffers. On the routed and
-extracted layout the ECO then took two delay buffers off e1 and two off
-e2.
+out 50.4 ps late, so the balance lengthened the root chain from one
+buffer to four and padded the six early engines with delay buffers. On
+the routed and extracted layout the flow's ECO stage then took one delay
+buffer off e0, e2, e6 and e7 each and two off e5.
 
 Sign-off holds register clock pins to 60 ps of slew at TT, a corner that
-the flow does not time. The ECO therefore replaces the leaf buffer of
-every register clock pin over 63 ps at SS by a BUFx16f, since 63 ps at SS
-stands for about 54 ps at TT. In the final layout it replaced five leaf
-buffers (three BUFx8 and two BUFx4), and sign-off's worst clock pin reads
-55.4 ps at TT (u_anchor.u_dispatch.first_engine[1]).
+the flow does not time. The ECO stage therefore replaces the leaf buffer
+of every register clock pin over 63 ps at SS by a BUFx16f, since 63 ps at
+SS stands for about 54 ps at TT. In the final layout it replaced one leaf
+buffer, a BUFx4 in the gap (clkbuf_leaf_258_clock_delay_net_0), and
+sign-off's worst clock pin reads 54.4 ps at TT
+(u_router.outstanding[4][3]).
 
 Latency is taken midway between early and late arrival. The SS and FF
 figures of clk come from the flow's clock report
-(build/qrd/reports/clock_6_final.rpt), made with the extraction that
-sign-off uses on a final layout byte for byte that of run 19g. Its mean
-latency agrees with the clock arrival of the top's sign-off run within
-0.2 ps. The TT figures and those of reg_clk come from the top's sign-off
-report (build/signoff/make/qrd/report.json). At TT that report gives the
-mean arrival and the largest offset of a port register, but neither the
+(build/qrd/reports/clock_6_final.rpt), made on run 21's final layout with
+the same extraction as sign-off. Its mean latency agrees with the clock
+arrival of the top's sign-off run within 0.1 ps. The TT figures and those
+of reg_clk come from the top's sign-off report
+(build/signoff/make/qrd/report.json). At TT that report gives the mean
+arrival and the largest offset of a port register, but neither the
 spread nor the engines' offsets, so these were not read. The engine's
 latency is the clock arrival of each corner in its own sign-off report
 (build/signoff/make/qrd_engine/report.json), and its spread the single
@@ -251,36 +249,36 @@ figure that the report gives over all its corners.
      - FF
    * - e0
      - 7
-     - +9.9 ps
-     - -9.6 ps
+     - +1.1 ps
+     - -7.7 ps
    * - e1
-     - 1
-     - -17.5 ps
-     - -2.8 ps
+     - 4
+     - +12.5 ps
+     - +13.5 ps
    * - e2
-     - 1
-     - -14.9 ps
-     - +0.0 ps
+     - 3
+     - -9.4 ps
+     - +1.6 ps
    * - e3
      - 0
-     - +22.6 ps
-     - +40.0 ps
+     - -15.9 ps
+     - +17.1 ps
    * - e4
      - 0
-     - +22.6 ps
-     - +40.0 ps
+     - -15.9 ps
+     - +17.1 ps
    * - e5
-     - 6
-     - +11.0 ps
-     - +0.2 ps
+     - 5
+     - -14.0 ps
+     - -5.9 ps
    * - e6
      - 3
-     - -5.8 ps
-     - -2.8 ps
+     - -9.4 ps
+     - +4.5 ps
    * - e7
      - 1
-     - -8.9 ps
-     - +6.5 ps
+     - -9.0 ps
+     - +16.0 ps
 
 .. list-table::
    :header-rows: 1
@@ -290,47 +288,47 @@ figure that the report gives over all its corners.
      - TT
      - FF
    * - clk, top registers, mean latency from the pin
-     - 490.6 ps
-     - 366.8 ps
-     - 297.3 ps
+     - 494.2 ps
+     - 366.0 ps
+     - 293.8 ps
    * - clk, top registers, spread
-     - 80.4 ps (450.8 to 531.2 ps)
+     - 68.2 ps (464.1 to 532.3 ps)
      - not read
-     - 44.1 ps (273.0 to 317.1 ps)
+     - 67.7 ps (271.7 to 339.4 ps)
    * - clk, port registers from the mean
-     - -14.6 to +10.9 ps
-     - within 11.4 ps
-     - -10.4 to +13.6 ps
+     - -28.0 to +38.0 ps
+     - within 42.6 ps
+     - -21.2 to +45.5 ps
    * - clk, engine registers from the top's mean
-     - -17.5 ps (e1) to +22.6 ps (e3, e4)
+     - -15.9 ps (e3, e4) to +12.5 ps (e1)
      - not read
-     - -9.6 ps (e0) to +40.0 ps (e3, e4)
+     - -7.7 ps (e0) to +17.1 ps (e3, e4)
    * - clk, engine alone, mean latency from its pin
-     - 199.7 ps
-     - 144.0 ps
-     - 113.2 ps
+     - 196.5 ps
+     - 142.2 ps
+     - 112.5 ps
    * - clk, engine alone, spread
-     - at most 8.4 ps
-     - at most 8.4 ps
-     - at most 8.4 ps
+     - at most 13.0 ps
+     - at most 13.0 ps
+     - at most 13.0 ps
    * - reg_clk, mean latency from the pin
-     - 51.8 ps
-     - 38.1 ps
-     - 30.7 ps
+     - 49.5 ps
+     - 36.3 ps
+     - 29.3 ps
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clk pin. The chip's tree must therefore deliver
 clk to the pin earlier than to the neighbouring registers by the block's
-insertion delay, 490.6 ps at SS, 366.8 ps at TT and 297.3 ps at FF, or
+insertion delay, 494.2 ps at SS, 366.0 ps at TT and 293.8 ps at FF, or
 the difference comes out of the budget. The same holds for reg_clk with
-its 51.8, 38.1 and 30.7 ps.
+its 49.5, 36.3 and 29.3 ps.
 
 The specification (*Sorted QR preprocessor*, section Clock structure)
 asks for every engine within 15 ps of the mean at SS and at FF and for a
-register skew of at most 40 ps. Release 1.1 misses both. At SS e1 lies
-17.5 ps early and e3 and e4 lie 22.6 ps late, at FF e3 and e4 lie
-40.0 ps late, and the top's registers spread 80.4 ps at SS and 44.1 ps
-at FF. Sign-off's clocks, setup and hold checks pass with these offsets.
+register skew of at most 40 ps. Release 1.3 misses both. At SS e3 and e4
+lie 15.9 ps early, at FF e3 and e4 lie 17.1 ps late and e7 16.0 ps late,
+and the top's registers spread 68.2 ps at SS and 67.7 ps at FF. Sign-off's
+clocks, setup and hold checks pass with these offsets.
 
 Resets
 ~~~~~~
@@ -357,26 +355,36 @@ started through the register port.
      - clk
      - scan_mode
      - scan_en
-     - BIST
+     - BIST enable
    * - func
      - 1.0 ns
      - 0
      - 0
-     - idle
+     - held at 0 (idle)
    * - bist
      - 1.0 ns
      - 0
      - 0
-     - running
+     - free
    * - shift and capture
      - 10 ns
      - 1
      - 1 to shift, 0 to capture
-     - idle
+     - free
 
 scan_mode and scan_en must be tied low in mission mode, because func and
 bist are timed with both at 0. In those modes scan_in and scan_out are
 timed for hold only.
+
+The BIST enable is the controller's busy register with its two arm copies
+(u_bist.busy, west_en and south_en) and each engine's bist_en. It rises
+when a run starts and falls when it ends, both at the full clock rate.
+func holds the enable at its RTL value 0 at both levels. The top's three
+flops have only an inverted output, so the constraints hold each of their
+QN pins at 1. bist leaves the enable free at both levels, so its broadcast
+and the engines' port registers are timed at 1.0 GHz. In run 21 the
+broadcast from west_en and south_en to the engines' bist_en had 240.4 ps
+of setup slack at SS (e4) and 101.0 ps of hold slack at FF (e0).
 
 Scan
 ~~~~
@@ -400,8 +408,8 @@ mode, and at-speed capture is not constrained.
    * - top 0 to 6
      - scan_in[6:0], scan_out[6:0]
      - clk
-     - 844 (chains 0, 1, 2, 4, 5), 843 (chains 3, 6)
-     - chains 3 and 6
+     - 847 (chain 0), 846 (chains 1 to 6)
+     - chain 0
    * - top 7
      - scan_in[7], scan_out[7]
      - reg_clk
@@ -413,14 +421,14 @@ mode, and at-speed capture is not constrained.
      - 740 (i even), 739 (i odd)
      - i odd
 
-The chain lengths are those of run 19g's stitch lists
+The chain lengths are those of run 21's stitch lists
 (build/qrd/scan_chains.csv and build/qrd_engine/scan_chains.csv). The 72
-chains hold 53,285 flops. The longest takes 844 shifts, 8.44 us a load at
+chains hold 53,302 flops. The longest takes 847 shifts, 8.47 us a load at
 10 ns. Every stage inverts, because the kit's scan flop has only an
 inverted output, so a chain of odd length delivers its pattern inverted.
 The spare flops are in no chain.
 
-The project's scan shift check simulates the final netlists of run 19g,
+The project's scan shift check simulates the final netlists of run 21,
 the engine alone with its 8 chains and the top with all 72. It shifts a
 pattern through every chain and captures once. Both runs passed, with
 every bit at its scan output after exactly the chain's length and no
@@ -428,7 +436,7 @@ register unknown after the capture.
 
 The hand-off's chain map (doc/chain_map.csv) lists the flops of each
 chain in order, with each engine chain as one element of the top's chain
-that runs through it. The copy in the repository is run 19g's and agrees
+that runs through it. The copy in the repository is run 21's and agrees
 with the stitch lists above in every flop and position.
 
 Chain 7 shifts on reg_clk, which is timed at 5.0 ns in all modes. scan_en
@@ -482,18 +490,18 @@ By the controller RTL (rtl/top/bist_controller.sv) busy is high for 5,137
 clk cycles: one clear cycle, 2 x 10 x 256 = 5,120 March operations and a
 drain of 16 cycles. est_ready and rx_ready stay low one cycle longer,
 5,138 cycles or 5.14 us, against the limit of 20,000 cycles. The
-sign-off bench of run 19g measured the same 5,138 cycles on the RTL. The
-gate-level BIST on the final netlists of run 19g (build/gate_bist) ran
+sign-off bench of run 21 measured the same 5,138 cycles on the RTL. The
+gate-level BIST on the final netlists of run 21 (build/gate_bist) ran
 once without a fault and once with a stuck bit in each SRAM in turn.
 Every run measured the same 5,137 and 5,138 cycles and read STATUS
 0x00000005. BIST_FAIL read 0 without a fault and only the bit of the
 faulty SRAM otherwise.
 
 The hand-off's BIST map (doc/bist_map.csv) ties each flag bit to its
-SRAM and collar instance. The copy in the repository is run 19g's. Its
-instances and engine placements agree with the netlist and DEF of run
-19g, and its run length (5,137 cycles) comes from the gate-level run
-above.
+SRAM and collar instance. The copy in the repository is run 21's, which
+came out the same as release 1.1's. Its instances and engine placements
+agree with the netlist and DEF of run 21, and its run length
+(5,137 cycles) comes from the gate-level run above.
 
 Power grid
 ----------
@@ -535,8 +543,8 @@ one net therefore stand about 50 um apart along the diagonals. Each pad is
 most 8.75 um. A site is kept only where its whole pad lies inside the L.
 ``make qrd-bumps`` writes the bump centres to build/qrd/bumps.csv (net, x
 and y in um) and the feed points for sign-off, three on each strap under a
-pad. The grid has 56 VDD and 56 VSS bumps, with 504 feed points on each
-net.
+pad. The grid has 56 VDD and 56 VSS bumps, and sign-off feeds each net at
+504 points.
 
 .. list-table::
    :header-rows: 1
@@ -546,35 +554,35 @@ net.
      - Measured
    * - static IR drop of the top, VDD
      - 1.5%
-     - 0.84%, 5.86 mV (est.)
+     - 0.66%, 4.65 mV (est.)
    * - static IR drop of the top, VSS
      - 1.5%
-     - 1.00%, 6.99 mV (est.)
+     - 0.79%, 5.56 mV (est.)
    * - static IR drop of the engine alone, worse rail (VDD)
      - 0.5%
      - 0.28%, 1.94 mV (est.)
    * - power of the block, sustained workload, func, TT
      -
-     - 145.8 mW (est.)
+     - 145.9 mW (est.)
    * - power of one engine, sustained workload, func, TT
      -
-     - 16.97 mW (est.)
+     - 16.99 mW (est.)
 
 The drops of the two levels add, so their limits share the 2% per rail of
 the specification. On the worse rail (VSS) the two levels together drop
-1.26% (1.00% at the top and 0.26% in the engine). The top's drop and power
-come from its sign-off run, and the engine's from its own. Each SRAM is
-taken at 3 mW, and its share of the power rests on the typical-only view.
-In the block's power every engine counts with the 16.97 mW of its own run,
-135.7 mW of the 145.8 mW in all. The drop is measured from the feed points
-under the bump pads, so the bumps and the package are not in it. The worst
-spots of the top are clock buffers of the register tree in the column's
-channels, in ch12 on VDD (clkbuf_3_1_0_clock_delay_net_0) and in ch34 on
-VSS (clkbuf_leaf_18_clock_delay_net_0, one of the leaves that the ECO
-strengthened to a BUFx16f). The routed top of run 11 had 1.6 um straps at
-a 21.6 um pitch and bumps of one net 50 um apart on a square grid, and it
-dropped 2.17% on VDD and 2.79% on VSS, worst inside e2. The mesh and bump
-sites above replace that grid.
+1.05% (0.79% at the top and 0.26% in the engine). The top's drop and power
+come from its sign-off run, and the engine's from its own. Each SRAM
+counts with the power of its typical-only view plus the 3 mW that the
+engine's sign-off configuration adds for it, so its share of the power is
+an estimate. In the block's power every engine counts with the 16.99 mW of
+its own run, 135.9 mW of the 145.9 mW in all. The drop is measured from
+the feed points under the bump pads, so the bumps and the package are not
+in it. The worst spot of the top on VDD is a logic cell in the corner
+(_35274_, an AO221x1 at x = 24.0 um, y = 114.2 um), and on VSS a buffer of
+the register tree in ch34 (clkbuf_5_5__f_clock_delay_net_0). The routed
+top of run 11 had 1.6 um straps at a 21.6 um pitch and bumps of one net
+50 um apart on a square grid, and it dropped 2.17% on VDD and 2.79% on
+VSS, worst inside e2. The mesh and bump sites above replace that grid.
 
 Port budgets
 ------------
@@ -589,9 +597,10 @@ the tables give the worst of each group. Where sign-off kept no path of an
 input's own at the endpoints it reaches, doc/budgets.csv gives a lower
 bound, and the tables say "at least".
 
-The budgets are those of release 1.0, since the constraints of neither
-level changed. The slack columns are run 19g's, from doc/budgets.csv,
-and the copy in the repository is that run's.
+The budgets are those of release 1.0. Release 1.3 changed only the
+constraints' modes (section Modes and test), and no port delay. The slack
+columns are run 21's, from doc/budgets.csv, and the copy in the
+repository is that run's.
 
 .. list-table:: Top (flow/constraints/qrd.sdc)
    :header-rows: 1
@@ -606,69 +615,77 @@ and the copy in the repository is that run's.
      - clk
      - 500 ps
      - 4.0 ns
-     - 55.5 ps
-     - 13.0 ps
+     - 65.8 ps
+     - 15.5 ps
    * - rx_valid, rx_data, rx_tone, rx_symbol, rx_slot in, rx_ready out
      - clk
      - 450 ps
      - 4.0 ns
-     - 59.2 ps
-     - 6.6 ps
+     - at least 65.8 ps
+     - 9.5 ps
    * - det_ready in, det_valid and det_data out
      - clk
      - 400 ps
      - 4.0 ns
-     - at least 159.8 ps
-     - 38.8 ps
+     - at least 166.4 ps
+     - 25.6 ps
    * - scan_en, scan_mode, scan_in and scan_out except bit 7
      - clk
      - 400 ps, hold only
      - 4.0 ns
-     - 4,752.8 ps (shift)
-     - 9.6 ps
+     - 4,386.9 ps (shift)
+     - 18.2 ps
    * - reg_req, reg_write, reg_addr, reg_wdata, scan_in[7] in, reg_ack,
        reg_rdata, scan_out[7] out
      - reg_clk
      - 2.0 ns
      - 2.0 ns
-     - 2,679.0 ps
-     - 12.2 ps
+     - 2,679.7 ps
+     - 13.7 ps
    * - rst_n
      - clk
      - 400 ps, 1.0 ns to the synchronizer
      - not used
-     - 537.1 ps
+     - 531.2 ps
      - no check
    * - reg_rst_n
      - reg_clk
      - 2.0 ns, 5.0 ns to the synchronizer
      - not used
-     - 2,937.8 ps
+     - 2,937.5 ps
      - no check
 
-The est figure is the same in func and bist and is set by the path from
-est_last to the intake's arrival mask
-(u_anchor.u_intake.arriving_mask[14]). The rx figure is set in bist, by
-the path from rx_valid to the BIST controller's fail register
-(u_bist.fail[6]). In func rx has at least 95.9 ps. The top's worst setup
-path in sign-off, 40.0 ps at SS, lies inside the anchor unit, from the
-CORDIC's read register to the norms (u_anchor.u_cordic.read_x[7] to
-u_anchor.u_norms.square_bits[25]). Its worst output paths are
-det_data[377], with 201.2 ps of setup slack at SS, and reg_rdata[26], with
-52.2 ps of hold slack at FF.
+The est and rx figures are the same in func and bist. The est figure is
+set by the path from est_valid to the BIST controller's fail register
+(u_bist.fail[12]). rx_valid reaches the same register, whose worst path
+starts at est_valid, so doc/budgets.csv gives rx that figure as a lower
+bound. rx's own worst path, from rx_valid to the router's vector register
+(u_router.vec_data[114]), has 129.5 ps. The top's worst setup path in
+sign-off, 15.1 ps at SS, lies inside the anchor unit, from the CORDIC's
+read register to the norms (u_anchor.u_cordic.read_x[5] to
+u_anchor.u_norms.square_bits[28]). Its launching clock runs one leaf
+deeper in the register tree, through the CORDIC's read gate, and arrives
+98 ps after the capturing clock, so the path misses the project's +20 ps
+aim (*Sorted QR preprocessor*, section Implementation margins), though not
+sign-off's limit of 0. The top's worst output paths are est_ready, with
+219.9 ps of setup slack at SS, and reg_rdata[18], with 53.4 ps of hold
+slack at FF.
 
-The engine leaves 60% of the period on both sides of each data port to
-the top, 600 ps at 1.0 GHz and 6.0 ns in shift. The top must meet that
-budget at all eight placements, which flat timing checks. On the final
-layout of run 19g flat timing met every mode
-(build/checks/flat_timing.txt). Its worst setup slack is 40.0 ps at SS,
-at the top's own registers (u_anchor.u_norms.square_bits[25]), and
-65.1 ps inside each engine (g_lane[4].u_lane.product[35]), alike in all
-eight placements. Its worst hold slack is 5.2 ps at FF, at the top's own
-registers (u_anchor.u_packer.word[65]), which meets the project's 5 ps
-margin, and 10.1 ps inside each engine. The engine registers its data
-ports inside. res_ready is the exception, since it drives the result
-register's enable directly, and it takes the same budget.
+The engine leaves 60% of the period on both sides of each data port to the
+top, 600 ps at 1.0 GHz and 6.0 ns in shift. The top must meet that budget
+at all eight placements, which flat timing checks. On the final layout of
+run 21 flat timing met every mode (build/checks/flat_timing.txt). Its
+worst setup slack is 15.1 ps at SS, at the top's own registers
+(u_anchor.u_norms.square_bits[28]). Inside the engines it is 40.1 ps in
+e3, at a vector port register (u_input.vector_input[98]), 52.4 ps in e4
+(u_output.res_valid) and 69.9 ps in the other six
+(g_lane[5].u_lane.partial[0][0][14]). Its worst hold slack is 5.1 ps at
+FF, at the top's own registers
+(u_anchor.u_matrix.g_row[3].g_column[2].g_part[1].value[19]), which meets
+the project's 5 ps margin, and 10.1 ps inside each engine. The engine
+registers its data ports inside. res_ready is the exception, since it
+drives the result register's enable directly, and it takes the same
+budget.
 
 .. list-table:: Engine (flow/constraints/qrd_engine.sdc)
    :header-rows: 1
@@ -677,29 +694,33 @@ register's enable directly, and it takes the same budget.
      - Setup slack, SS
      - Hold slack, FF
    * - rst_n
-     - 48.6 ps
-     - at least 14.4 ps
+     - at least 69.2 ps
+     - at least 20.7 ps
    * - anc_valid, anc_start, anc_slot, anc_addr, anc_data in, anc_ready out
-     - 59.0 ps
-     - 8.8 ps
+     - 69.2 ps
+     - 18.3 ps
    * - vec_* in, vec_ready out
-     - 55.2 ps
-     - 11.0 ps
+     - 67.4 ps
+     - 21.3 ps
    * - res_ready in, res_valid and res_data out
-     - at least 99.1 ps
-     - 28.9 ps
+     - at least 112.7 ps
+     - 22.6 ps
    * - bist_en, bist_valid, bist_write, bist_addr, bist_pattern,
        bist_clear in, bist_fail out
-     - at least 95.3 ps
-     - 14.4 ps
+     - at least 91.1 ps
+     - 20.7 ps
    * - scan_en, scan_mode, scan_in in, scan_out out
-     - 3,187.0 ps (shift)
-     - 11.0 ps
+     - 3,223.9 ps (shift)
+     - 11.8 ps
 
 The engine's scan_in is also timed for setup in func and bist, with
-141.9 ps at SS, and its scan_out with 138.9 ps. The engine's worst setup
-path in its own sign-off starts at rst_n (into u_store.written[13]) with
-48.6 ps, and its worst hold path at anc_data[62] with 8.8 ps.
+150.8 ps at SS, and its scan_out with 146.3 ps. bist_en is held at 0 in
+func and timed in bist, with at least 114.1 ps of setup slack at SS and
+24.9 ps of hold slack at FF. The engine's worst setup path in its own
+sign-off starts at vec_valid (into u_input.vector_input[98]) with
+67.4 ps. Its worst hold path, 10.1 ps at FF, lies inside a lane
+(g_lane[2].u_lane.first_multiply), and among the ports scan_in has the
+least hold slack, 11.8 ps.
 
 Spare cells
 -----------
@@ -736,24 +757,45 @@ output open, the spare flop is no timing endpoint, no sink of the clock
 tree and in no scan chain. Instance names give the region and the cluster
 (spare_ch12_03_nand2, spare_core_41_buf). The hand-off's spare map
 (doc/spare_map.csv) lists every spare with its level, region, cluster,
-instance, cell, location and orientation. An engine spare is given in
-the engine's own coordinates and stands in each of the eight placements.
-The map in the repository is run 19g's and agrees with the final DEFs of
-that run in every instance, cell, position and orientation.
+instance, cell, location, orientation and state, and for a spare in use
+its function and nets. In release 1.3 every spare is free. An engine
+spare is given in the engine's own coordinates and stands in each of the
+eight placements. The map in the repository is run 21's and agrees with
+the final DEFs of that run in every instance, cell, position and
+orientation.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 changes the top in metal alone: outline, pins, cells, the M8
-and M9 grid and the engines are release 1.1's, and every engine's clock
-arrival stays within 0.1 ps of it. The chip team takes anew the top's
-GDS, netlist, SPEF and SDC and the top's own Liberty from
-build/handoff/qrd_eco, the register map (STATUS bit 4 and the ID at
-0x04), the chain map doc/chain_map_1.2.csv, where chain 5 holds 845
-flops with the new register at position 418, so that its pattern at
-scan_out is inverted against release 1.1 and every flop after it moves
-one position, and the spare map doc/spare_map_1.2.csv, where the 25 used
-spares carry their role and nets. The engine's views are unchanged.
+Release 1.3 repairs four defects of release 1.2's RTL and two of its
+constraints (*Design review*, section Release 1.2 against the documents)
+and lays out both levels again from the repaired RTL. The outline, the
+engine placements, the grid, the clk pin and the detector pins are those
+of release 1.2. The pin placer set the other west and south pins afresh,
+so rst_n and reg_clk have moved and the est, rx and register port pins
+span other stretches of their edges (section Pins). The chip team takes
+anew from release 1.2:
+
+- the GDS, final netlists, SPEF, LEF, Liberty and SDC of both levels,
+  from build/handoff, and the chain map (section Scan) and the spare map
+  (section Spare cells), which follow the new netlists;
+- the ID register, which reads 0x5152_0103;
+- the interface rules that changed (*Interface*, sections Channel
+  estimates, Register port and Resets). A slot is announced from beat 0
+  of its anchor 0, so its first vector may follow that beat at once,
+  also while est_ready is low. The estimator may run at most one slot
+  ahead of the vectors, since the acceptance of anchor 0 of slot n + 2
+  ends the vectors of slot n. A slot number may be sent again from
+  anchor 0, and its new anchors replace the old ones. Around a core
+  reset the register port answers without effect only a request that is
+  in flight when the reset takes hold, and runs a later one once after
+  the reset;
+- the corrected mission-mode views. Release 1.2's func held the QN pins
+  of busy, west_en and south_en at 0, so its func views timed the block
+  with BIST running, and its bist held the BIST enable at both levels.
+  Release 1.3's func holds the three at their RTL value (section Modes
+  and test), bist leaves the enable free, and the engine's Liberty, now
+  written in bist, carries the setup and hold arcs of bist_en.
 
 What was not checked
 --------------------
@@ -761,17 +803,19 @@ What was not checked
 - Scan was simulated as a shift through every chain and one capture. No
   test patterns were generated and no fault coverage was measured.
 - The clock plan of the specification is missed. The engines lie up to
-  22.6 ps off the top's mean at SS and 40.0 ps at FF against 15 ps, the
-  register skew is 80.4 ps at SS and 44.1 ps at FF against 40 ps, and the
+  15.9 ps off the top's mean at SS and 17.1 ps at FF against 15 ps, the
+  register skew is 68.2 ps at SS and 67.7 ps at FF against 40 ps, and the
   trunk keeps the plain wire width at twice the spacing, where the plan
   first asked for the kit's wider wire. signoff/pending lists these misses
   as rows of the plan.
+- The top's setup slack at SS, 15.1 ps, misses the project's +20 ps aim
+  (section Port budgets). Sign-off's limit of 0 is met.
 - The SRAM has a typical-only view, so its delays carry a 10% derate at SS
   and FF in place of 5%. Every figure on an SRAM path is an estimate, in
   particular the functional paths with the BIST collar in place. Flat
-  timing on the final layout of run 19g gives 550.7 ps (est.) of setup
+  timing on the final layout of run 21 gives 541.9 ps (est.) of setup
   slack at SS from the read data into the read register (e0 bank 1) and
-  197.4 ps (est.) into the SRAM's input pins (e0 bank 0), against the
+  165.2 ps (est.) into the SRAM's input pins (e0 bank 1), against the
   50 ps that the specification asks for.
 - The kit has no layout for fakeram_256x128, so the GDS of both levels
   carries each SRAM as its abstract only, an empty cell at its place. The
@@ -779,12 +823,18 @@ What was not checked
   their LEF pins and do not see inside them. Simulation uses the
   project's plain-write model of the macro, because the kit's model ORs
   each write into the old word.
-- DRC was run on a sample of windows. In run 19g the engine's run checked
+- DRC was run on a sample of windows. In run 21 the engine's run checked
   36 of its 140 windows and the top's run 779 of its 3,894.
+- The sign-off command's release bars (``--release``) were not run on
+  release 1.3.
 - The IR drop is static. Dynamic drop and current density were not
   analysed.
 - The gate-level BIST and sign-off's simulation of the final netlists ran
-  without timing. The bist mode at 1.0 GHz rests on static timing.
+  without timing. The bist mode at 1.0 GHz, the BIST enable's broadcast
+  included, rests on static timing.
+- The testbench measures when the register port takes its first request
+  after a core reset, but no run holds that time to the lower bound of
+  43 ns that *Interface*, section Resets, gives.
 - The clock report and the top's sign-off read each engine through its
   abstract and Liberty views. Only the project's flat timing uses each
   engine's parasitics, in all eight placements.

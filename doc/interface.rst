@@ -338,7 +338,8 @@ so that its synchronizer sees it.
        before the reset or is acknowledged without effect, a read then
        returning 0. A request accepted later, or raised while rst_n is
        low, is executed once after the reset. The port is up 43 to 48 ns
-       after rst_n rises: a request raised earlier waits and is then
+       after rst_n rises with reg_clk at 5.0 ns (about 35 clk cycles and
+       two reg_clk edges): a request raised earlier waits and is then
        executed once. reg_ack falls within 18 ns after rst_n falls. An
        access is never executed twice. These rules hold for reg_clk
        periods up to 10 ns.

@@ -475,8 +475,9 @@ is marked stale and, once the core is up, acknowledged without effect
 and with read data 0, so a core reset never repeats an access. A request
 that reaches the clk side later, because the reg_clk side accepted it
 before it saw the reset, is executed once the core is up. The clk side
-stays shut for 32 cycles after its reset, longer than the reg_clk side
-needs to finish sampling an acknowledge that the reset cut short. The
+stays shut for 32 cycles after its reset, longer than the three reg_clk
+periods that the reg_clk side needs to finish sampling an acknowledge
+that the reset cut short, as long as reg_clk runs at 10 ns or faster. The
 core's state after that hold-off is synchronized into reg_clk, and the
 reg_clk side accepts a request only while it sees the core up, so that
 reg_ack stays low while the core is in reset.

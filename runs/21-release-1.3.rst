@@ -128,12 +128,14 @@ minutes. The engine took 70 s from synthesis to GDS and the top 835 s.
    flat timing: PASS
    targets: 13 met, 0 missed, 0 not measured
 
-In the same clone afterwards, at 15dc527, ``make handoff`` passed 35 of
+In the same clone afterwards, at df2ae08, ``make handoff`` passed 35 of
 35 views, ``make handoff-broken`` failed its three broken copies as it
 must, and ``make gate-bist`` passed 17 of 17 cases (5,137 busy cycles).
-Two hand-off scripts had to be mended first (08ad1d2, 15dc527): the
-budgets did not read the modes of an included configuration file, and
-the view check did not expect the spare map's function column.
+Three hand-off scripts had to be mended first (08ad1d2, 15dc527,
+df2ae08): the budgets did not read the modes of an included configuration
+file, the view check did not expect the spare map's function column, and
+the broken-copy check wrote its budgets through a hard link over
+build/handoff/budgets.csv.
 
 The top's ECO stage found setup at 10.6 ps, hold at -1.2 ps and 19 pins
 over slew, and left hold at 5.1 ps with no pin over slew. Setup is
@@ -169,7 +171,7 @@ capturing one and arrives 98 ps later.
      - 145.88 mW
    * - IR drop, VDD and VSS in all
      - 1.11%, 1.26% (19g)
-     - 0.94%, 1.06%
+     - 0.941%, 1.055%
    * - engines from the top's register mean, SS and FF
      - -17.5 to +22.6 ps, -9.6 to +40.0 ps
      - -15.9 to +12.5 ps, -7.7 to +17.1 ps
