@@ -825,8 +825,6 @@ What was not checked
   each write into the old word.
 - DRC was run on a sample of windows. In run 21 the engine's run checked
   36 of its 140 windows and the top's run 779 of its 3,894.
-- The sign-off command's release bars (``--release``) were not run on
-  release 1.3.
 - The IR drop is static. Dynamic drop and current density were not
   analysed.
 - The gate-level BIST and sign-off's simulation of the final netlists ran

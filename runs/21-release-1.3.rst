@@ -131,6 +131,9 @@ minutes. The engine took 70 s from synthesis to GDS and the top 835 s.
 In the same clone afterwards, at df2ae08, ``make handoff`` passed 35 of
 35 views, ``make handoff-broken`` failed its three broken copies as it
 must, and ``make gate-bist`` passed 17 of 17 cases (5,137 busy cycles).
+``signoff run --release`` on the same layouts ended in SIGNOFF PASS with
+29 checks at the engine and 30 at the top, the record check comparing 17
+and 18 figures with runs/signoff.csv.
 Three hand-off scripts had to be mended first (08ad1d2, 15dc527,
 df2ae08): the budgets did not read the modes of an included configuration
 file, the view check did not expect the spare map's function column, and
@@ -181,7 +184,6 @@ capturing one and arrives 98 ps later.
 
 Not done or not checked:
 
-- ``--release`` was not run on either level.
 - The top's setup misses the +20 ps aim (+15.1 ps), and the plan's clock
   window and register skew stay missed (signoff/pending).
 - The DRC deck ran on one draw of windows at each level (36 of 140 at the
