@@ -16,7 +16,9 @@ module anchor_dispatch (
   output logic [3:0]   anc_slot,
   output logic [7:0]   anc_addr,
   output logic         done_valid,
-  output logic [3:0]   done_slot
+  output logic [3:0]   done_slot,
+  output logic         begin_valid,    // anchor 0 of a slot enters the matrix
+  output logic [3:0]   begin_slot
 );
 
   localparam int LOCAL_ANCHORS = 34;
@@ -86,8 +88,14 @@ module anchor_dispatch (
       second <= 1'b0;
       done_valid <= 1'b0;
       done_slot <= '0;
+      begin_valid <= 1'b0;
+      begin_slot <= '0;
     end else begin
       done_valid <= slot_complete;
+      begin_valid <= take && take_rb == 9'd0;
+      if (take) begin
+        begin_slot <= take_slot;
+      end
       if (slot_complete) begin
         done_slot <= slot;
       end

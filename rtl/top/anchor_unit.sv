@@ -27,6 +27,8 @@ module anchor_unit (
   output logic [3:0]   start_slot,
   output logic         done_valid,
   output logic [3:0]   done_slot,
+  output logic         begin_valid,
+  output logic [3:0]   begin_slot,
   output logic         idle
 );
 
@@ -260,7 +262,9 @@ module anchor_unit (
     .anc_slot(anc_slot),
     .anc_addr(anc_addr),
     .done_valid(done_valid),
-    .done_slot(done_slot)
+    .done_slot(done_slot),
+    .begin_valid(begin_valid),
+    .begin_slot(begin_slot)
   );
 
 endmodule

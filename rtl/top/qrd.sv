@@ -81,6 +81,8 @@ module qrd (
   logic [3:0]   start_slot;
   logic         done_valid;
   logic [3:0]   done_slot;
+  logic         begin_valid;
+  logic [3:0]   begin_slot;
 
   anchor_unit u_anchor (
     .clk(clk),
@@ -106,6 +108,8 @@ module qrd (
     .start_slot(start_slot),
     .done_valid(done_valid),
     .done_slot(done_slot),
+    .begin_valid(begin_valid),
+    .begin_slot(begin_slot),
     .idle(anchor_idle),
     .scan_en(scan_en)
   );
@@ -144,6 +148,8 @@ module qrd (
     .start_slot(start_slot),
     .done_valid(done_valid),
     .done_slot(done_slot),
+    .begin_valid(begin_valid),
+    .begin_slot(begin_slot),
     .vec_valid(vec_valid),
     .vec_ready(vec_ready),
     .vec_data(vec_data),

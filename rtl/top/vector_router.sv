@@ -21,6 +21,8 @@ module vector_router (
   input  logic [3:0]   start_slot,
   input  logic         done_valid,
   input  logic [3:0]   done_slot,
+  input  logic         begin_valid,
+  input  logic [3:0]   begin_slot,
 
   // ENGINE BUS
   output logic [7:0]   vec_valid,
@@ -83,6 +85,12 @@ module vector_router (
   logic        floor_apply;
   logic [3:0]  complete_slot [2];
   logic [1:0]  complete_valid;
+  logic [1:0]  complete_kept;
+  logic [3:0]  complete_distance [2];
+  logic [15:0] restart_mask;    // anchor 0 accepted again and not yet in the matrix
+  logic [15:0] start_mask;
+  logic [15:0] begin_mask;
+  logic        done_taken;
   logic [3:0]  outstanding [8];
   logic [7:0]  engine_empty;
 
@@ -204,7 +212,7 @@ module vector_router (
 
   assign complete = (complete_valid[0] & (complete_slot[0] == vec_slot))
                   | (complete_valid[1] & (complete_slot[1] == vec_slot))
-                  | (done_valid & (done_slot == vec_slot));
+                  | (done_taken & (done_slot == vec_slot));
 
   // A slot number sent again is arriving while its earlier copy may still
   // be complete, and its vectors wait for the new anchors
@@ -273,6 +281,41 @@ module vector_router (
     end
   end
 
+  // COMPLETE SLOTS
+  // A slot stops being complete when its anchor 0 is accepted again, since
+  // the new copy takes its banks, and when it becomes older than the newest
+  // slot, since the engines may then free its banks. The last word of the
+  // earlier copy can reach engine 7 after that anchor 0, so its completion
+  // is ignored until the dispatch takes the new anchor 0.
+  always_comb begin
+    start_mask = '0;
+    begin_mask = '0;
+    if (start_valid) begin
+      start_mask[start_slot] = 1'b1;
+    end
+    if (begin_valid) begin
+      begin_mask[begin_slot] = 1'b1;
+    end
+    for (int entry = 0; entry < 2; entry++) begin
+      complete_distance[entry] = vec_newest_slot - complete_slot[entry];
+      complete_kept[entry] = complete_valid[entry]
+                           & !(start_valid & (start_slot == complete_slot[entry]))
+                           & !(vec_newest_valid & (complete_distance[entry] != 4'd0) & !complete_distance[entry][3]);
+    end
+  end
+
+  assign done_taken = done_valid & !restart_mask[done_slot] & !(start_valid & (start_slot == done_slot));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_mask <= '0;
+    end else if (flush) begin
+      restart_mask <= '0;
+    end else begin
+      restart_mask <= (restart_mask & ~begin_mask) | start_mask;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       complete_valid <= 2'b00;
@@ -280,10 +323,12 @@ module vector_router (
       complete_slot[1] <= 4'd0;
     end else if (flush) begin
       complete_valid <= 2'b00;
-    end else if (done_valid && !(complete_valid[0] && complete_slot[0] == done_slot)) begin
-      complete_valid <= {complete_valid[0], 1'b1};
+    end else if (done_taken && !(complete_kept[0] && complete_slot[0] == done_slot)) begin
+      complete_valid <= {complete_kept[0], 1'b1};
       complete_slot[1] <= complete_slot[0];
       complete_slot[0] <= done_slot;
+    end else begin
+      complete_valid <= complete_kept;
     end
   end
 
