@@ -69,7 +69,7 @@
       "+test=bist_traffic",
       "+test=reg_reset",
       "+test=bist",
-      "+test=edges",
+      "+test=edges +then=resend_cut",
       "+test=est_ahead +then=announce",
       "+test=partial_slot +then=resend",
       "+test=registers +then=reg_core_reset"

@@ -483,10 +483,40 @@ def case_resend():
     return case
 
 
+def case_resend_cut():
+    case = Case("resend_cut")
+    first_6 = random_slot(6, "resend-cut-6-first")
+    again_6 = random_slot(6, "resend-cut-6-again")
+    first_7 = random_slot(7, "resend-cut-7-first")
+    again_7 = random_slot(7, "resend-cut-7-again")
+    first_8 = random_slot(8, "resend-cut-8-first")
+    again_8 = random_slot(8, "resend-cut-8-again")
+    following = random_slot(9, "resend-cut-9")
+
+    # Every copy sent again is cut inside an engine: slot 6 by the missing
+    # anchor 203 (engine 5 keeps 33 of its 35 words), slot 7, which follows
+    # its first copy at once, by the missing anchor 51 (engine 1), and slot
+    # 8 after anchor 75 by anchor 0 of slot 9 (engine 2).
+    case.anchors(first_6)
+    case.anchors(again_6, 0, 205, skip={203})
+    case.anchors(first_7)
+    case.anchors(again_7, 0, 53, skip={51})
+    case.anchors(first_8)
+    case.anchors(again_8, 0, 76)
+    case.anchors(following)
+    case.vectors(vectors_for(first_6, SYMBOL_ORDER[:40], 0, "resend-cut-y6-first"))
+    case.vectors(vectors_for(again_6, SYMBOL_ORDER[:64], 1, "resend-cut-y6-cut", FATE_DROP))
+    case.vectors(vectors_for(again_7, SYMBOL_ORDER[:64], 1, "resend-cut-y7-cut", FATE_DROP))
+    case.vectors(vectors_for(first_8, SYMBOL_ORDER[:40], 0, "resend-cut-y8-first"))
+    case.vectors(vectors_for(again_8, SYMBOL_ORDER[:64], 1, "resend-cut-y8-cut", FATE_DROP))
+    case.vectors(vectors_for(following, SYMBOL_ORDER[:300], 0, "resend-cut-y9"))
+    return case
+
+
 CASES = [
     case_workload, case_natural, case_backpressure, case_slots, case_core_reset,
     case_bist_traffic, case_reg_reset, case_bist, case_edges, case_est_ahead,
-    case_partial_slot, case_announce, case_idle_slots, case_resend,
+    case_partial_slot, case_announce, case_idle_slots, case_resend, case_resend_cut,
 ]
 
 

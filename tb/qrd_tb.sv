@@ -28,7 +28,7 @@ package qrd_tb_pkg;
   localparam logic [7:0] REG_DROPPED = 8'h03;
   localparam logic [7:0] REG_ID = 8'h04;
 
-  localparam logic [31:0] ID_VALUE = 32'h5152_0103;
+  localparam logic [31:0] ID_VALUE = 32'h5152_0104;
 
   localparam int STATUS_IDLE = 0;
   localparam int STATUS_BUSY = 1;
@@ -446,6 +446,8 @@ module qrd_tb;
   // DET MONITOR AND SCOREBOARD
   bit           det_valid_before = 1'b0;
   logic [415:0] det_data_before = '0;
+  bit           stray_results_counted = 1'b0;  // results with no vector outstanding are judged by the run
+  int           stray_results [ENGINES];
 
   function automatic void check_result(logic [415:0] data);
     int tone;
@@ -460,8 +462,12 @@ module qrd_tb;
       return;
     end
     if (expected[engine].size() == 0) begin
-      fail($sformatf("result of engine %0d for tone %0d symbol %0d with no vector outstanding",
-                     engine, tone, data[407:404]));
+      if (stray_results_counted) begin
+        stray_results[engine]++;
+      end else begin
+        fail($sformatf("result of engine %0d for tone %0d symbol %0d with no vector outstanding",
+                       engine, tone, data[407:404]));
+      end
       return;
     end
     index = expected[engine].pop_front();
@@ -2324,6 +2330,138 @@ module qrd_tb;
     check_dropped("resend");
   endtask
 
+  // CUT COPIES
+  int rx_waited = 0;                   // cycles the vector on rx has waited with rx_ready low
+
+  always @(negedge clk) begin
+    rx_waited = (rx_valid && rx_ready !== 1'b1 && !reset_at_edge) ? rx_waited + 1 : 0;
+  end
+
+  // Sends a segment whose vectors must all be dropped, and checks that
+  // none gives a result and that DROPPED counts them. Stray results are
+  // counted here rather than failed one by one, so that the error limit
+  // does not end the part first. A vector that waits limit cycles fails
+  // the step, and a core reset then empties the block, so that the later
+  // steps of the run are still judged.
+  task automatic send_cut_vectors(int segment, int limit, string what);
+    int  results_before;
+    int  taken_before;
+    int  waiting;
+    int  taken [ENGINES];
+    bit  stalled;
+    results_before = results_seen;
+    taken_before = vectors_accepted;
+    for (int e = 0; e < ENGINES; e++) stray_results[e] = 0;
+    stray_results_counted = 1'b1;
+    fork
+      begin
+        fork
+          send_vector_segment(segment);
+          while (rx_waited < limit) @(negedge clk);
+        join_any
+        disable fork;
+      end
+    join
+    stalled = (rx_waited >= limit);
+    rx_valid = 1'b0;
+
+    if (stalled) begin
+      waiting = vector_base[segment] + vectors_accepted - taken_before;
+      fail($sformatf("%s: rx_ready low for %0d cycles, %0d of %0d vectors taken, vector %0d (tone %0d, engine %0d) waits",
+                     what, limit, vectors_accepted - taken_before, vector_count(segment),
+                     waiting - vector_base[segment], vector_tone(vectors[waiting]),
+                     owner(vector_tone(vectors[waiting]))));
+    end else begin
+      repeat (1000) @(negedge clk);
+    end
+    if (results_seen != results_before) begin
+      fail($sformatf("%s: %0d results for vectors that must be dropped", what, results_seen - results_before));
+    end
+
+    // engines that kept vectors
+    if (stalled || results_seen != results_before) begin
+      for (int e = 0; e < ENGINES; e++) taken[e] = 0;
+      for (int i = vector_base[segment]; i < vector_base[segment + 1]; i++) begin
+        if (vector_accept_cycle[i] != 0) taken[owner(vector_tone(vectors[i]))]++;
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        if (stray_results[e] < taken[e]) begin
+          fail($sformatf("%s: engine %0d has given %0d results for %0d vectors taken", what, e,
+                         stray_results[e], taken[e]));
+        end
+      end
+    end
+
+    if (stalled) begin
+      core_reset_assert();
+      core_reset_release(10);
+      repeat (100) @(negedge clk);
+      stray_results_counted = 1'b0;
+      $display("%s: core reset after the stall, the run goes on", what);
+      return;
+    end
+    stray_results_counted = 1'b0;
+    if (rx_ready !== 1'b1) fail($sformatf("%s: rx_ready %b after the vectors were dropped", what, rx_ready));
+    check_dropped(what);
+  endtask
+
+  task automatic run_resend_cut();
+    longint first_anchor;
+    longint complete;
+    watchdog(700000);
+    est_stall_watch(10000);
+
+    // slot 6 with its vectors held from anchor 0 on
+    fork
+      send_anchor_segment(0);
+      begin
+        wait_slot_anchors(6, 1, first_anchor);
+        send_vector_segment(0, 0, 1'b1);
+      end
+      wait_held_slot(6, 0, 1, complete, "slot 6");
+    join
+    wait_results("slot 6", 50000);
+    check_results_after(0, complete, "slot 6");
+
+    // Slot 6 again, cut by the gap after anchor 202, and its vectors 3,000
+    // cycles later. The copy has replaced the first in engines 0 to 5, and
+    // engine 5 has 33 of its 35 words.
+    send_anchor_segment(1);
+    repeat (3000) @(negedge clk);
+    send_cut_vectors(1, 2000, "slot 6 cut after anchor 202");
+
+    // Slot 7 twice back to back, the second copy cut by the gap after
+    // anchor 50. The last word of the first copy can reach engine 7 after
+    // anchor 0 of the second was accepted, and must not make slot 7
+    // complete again.
+    send_anchor_segment(2);
+    send_anchor_segment(3, 1'b1);
+    repeat (200) @(negedge clk);
+    send_cut_vectors(2, 2000, "slot 7 sent again at once and cut after anchor 50");
+
+    // Slot 8 with its vectors, then again up to anchor 75, cut by anchor 0
+    // of slot 9. The vectors of slot 8 behind that anchor 0 are dropped,
+    // and slot 9 then works as usual.
+    send_anchor_segment(4);
+    wait_idle("slot 8 anchors");
+    send_vector_segment(3);
+    wait_results("slot 8", 50000);
+    fork
+      begin
+        send_anchor_segment(5);
+        send_anchor_segment(6, 1'b1);
+      end
+      begin
+        wait (slot_anchors_sent[9] >= 1);
+        send_cut_vectors(4, 2000, "slot 8 cut after anchor 75 by slot 9");
+        send_vector_segment(5, 0, 1'b1);
+      end
+    join
+    wait_results("slot 9", 50000);
+    check_engine_counts("resend_cut");
+    check_dropped("resend_cut");
+  endtask
+
   // PARTS
   // Every count, queue and record of a part, and the settings that a part
   // may leave behind. The cycle records are cleared as well, because a
@@ -2356,6 +2494,7 @@ module qrd_tb;
     beats_sent = 0;
     det_ready_percent = 100;
     det_ready_hold = 0;
+    stray_results_counted = 1'b0;
     sram_fault_pkg::stuck_macro = -1;
     sram_fault_pkg::bist_window = 1'b0;
     sram_fault_pkg::watch_write_data = 1'b0;
@@ -2426,6 +2565,7 @@ module qrd_tb;
           "announce": run_announce();
           "idle_slots": run_idle_slots();
           "resend": run_resend();
+          "resend_cut": run_resend_cut();
           "reg_core_reset": run_reg_core_reset();
           default: fail($sformatf("unknown run %s", test));
         endcase
