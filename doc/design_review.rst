@@ -390,3 +390,32 @@ that fails on release 1.2's RTL and passes on release 1.3's.
      - medium
      - bist leaves the enable free at both levels.
      - sign-off timing of bist, flat timing
+
+Release 1.3 against the documents
+---------------------------------
+
+Release 1.3 was read against the requirements, the interface and the
+specification. One defect of the RTL was found, and release 1.4 repairs
+it. Its run fails on release 1.3's RTL and passes on release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A complete slot is sent again from anchor 0 and cut. The router
+       still counts the slot complete from its first copy, while the
+       engines that took the new start word hold a bank that never
+       fills, so a vector waits in an engine for good and rx stays
+       closed.
+     - high
+     - The acceptance of anchor 0 ends a slot's completion, and the
+       earlier copy's last word is ignored until the dispatch takes the
+       new anchor 0. A slot older than the newest is no longer complete
+       either. The cut copy's vectors are dropped and counted.
+     - resend_cut

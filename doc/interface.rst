@@ -194,7 +194,9 @@ too. Any
 number of slots may have anchors and no vectors. A slot number may be
 sent again from anchor 0, after a cut or a complete copy: its new
 anchors replace the old ones, and its vectors that the router decides
-on after the new anchor 0 is presented read the new anchors. est_ready stays low while a
+on after the new anchor 0 is presented read the new anchors. When the
+new copy is cut short, those vectors and the later ones of the slot are
+dropped and counted. est_ready stays low while a
 new slot's start word waits for a bank, that is while the vectors of
 both slots in an engine's banks can still come or are still queued. It
 also falls once the anchor unit holds one anchor in its input and one
@@ -269,11 +271,11 @@ reset waits until the port is up again.
      - ID
      - read
      - 31:16: 0x5152. 15:8: major revision. 7:0: minor revision.
-       Release 1.3 reads 0x5152_0103.
+       Release 1.4 reads 0x5152_0104.
 
 Other addresses read 0 and ignore writes. Writes to read-only registers
-are ignored. Release 1.2 reads 0x5152_0102 at 0x04, and release 1.1
-reads 0 there and in STATUS bit 4, so software tells the releases apart
+are ignored. Releases 1.3 and 1.2 read 0x5152_0103 and 0x5152_0102 at
+0x04, and release 1.1 reads 0 there and in STATUS bit 4, so software tells the releases apart
 by the ID.
 
 Idle and BIST
@@ -333,10 +335,11 @@ so that its synchronizer sees it.
 
        The register port accepts a request at the first rising reg_clk
        edge at which reg_req is high, the previous access's acknowledge
-       has returned to 0 and the port is up. A request that it accepted
-       at least one clk cycle before rst_n fell has either taken effect
-       before the reset or is acknowledged without effect, a read then
-       returning 0. A request accepted later, or raised while rst_n is
+       has returned to 0 and the port is up. A request that the port
+       accepted before rst_n fell has either taken effect before the
+       reset or is acknowledged without effect, a read then returning 0.
+       One accepted in the first clk cycle after rst_n fell has either
+       outcome, and one accepted later, even if raised while rst_n is
        low, is executed once after the reset. The port is up 43 to 48 ns
        after rst_n rises with reg_clk at 5.0 ns (about 35 clk cycles and
        two reg_clk edges): a request raised earlier waits and is then

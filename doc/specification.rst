@@ -326,14 +326,19 @@ or a BIST run in between. An anchor that does not continue a whole slot
 (after a reset or BIST run in mid-slot, say) is accepted and discarded,
 and so are the later anchors of its slot, which never reach an engine. A
 whole slot is arriving from the acceptance of its anchor 0 until its last
-word has been accepted by engine 7, and complete from then on. A gap cuts
-an arriving slot short, and it is no longer arriving. A slot is announced
+word has been accepted by engine 7, and complete from then on, until its
+anchor 0 is accepted again or it becomes older than the newest slot. A
+gap cuts an arriving slot short, and it is no longer arriving. A slot is announced
 while beat 0 of its anchor 0 is presented on est, whether est_ready is
 high or not, and while that beat, once accepted, waits for its beat 1.
 
 A slot number may be sent again from anchor 0, after a cut or after its
 earlier copy completed. The new copy is arriving as any other, and its
-anchors replace the old ones in every engine.
+anchors replace the old ones in every engine. The earlier copy is no
+longer complete once the new anchor 0 is accepted, also when its last
+word reaches engine 7 only after that. When the new copy is cut short,
+the slot is neither arriving nor complete, so its held and later vectors
+are dropped and counted as for any cut slot.
 
 A received vector of slot v is taken at the rx port, mapped, and then
 decided on, two or more cycles later, by the state at that point:
