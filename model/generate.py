@@ -236,7 +236,7 @@ class Case:
         self.anchor_segments = []
         self.vector_segments = []
 
-    def anchors(self, slot, first=0, count=ANCHORS, extra=None, skip=()):
+    def anchors(self, slot, first=0, count=ANCHORS, extra=None, skip=(), join=False):
         lines = []
         for rb in range(first, first + count):
             if rb in skip:
@@ -244,7 +244,10 @@ class Case:
             for kind, junk in (extra or {}).get(rb, []):
                 lines.append(anchor_line(kind, slot.number, rb, junk))
             lines.append(anchor_line(ANCHOR_NORMAL, slot.number, rb, slot.matrices[rb]))
-        self.anchor_segments.append(lines)
+        if join:
+            self.anchor_segments[-1].extend(lines)
+        else:
+            self.anchor_segments.append(lines)
 
     def vectors(self, vectors):
         self.vector_segments.append(vectors)
@@ -492,6 +495,9 @@ def case_resend_cut():
     first_8 = random_slot(8, "resend-cut-8-first")
     again_8 = random_slot(8, "resend-cut-8-again")
     following = random_slot(9, "resend-cut-9")
+    after_9 = random_slot(10, "resend-cut-10")
+    first_only = [random_slot(number % 16, "resend-cut-%d-first-only" % (number % 16))
+                  for number in range(11, 19)]
 
     # Every copy sent again is cut inside an engine: slot 6 by the missing
     # anchor 203 (engine 5 keeps 33 of its 35 words), slot 7, which follows
@@ -504,12 +510,21 @@ def case_resend_cut():
     case.anchors(first_8)
     case.anchors(again_8, 0, 76)
     case.anchors(following)
+
+    # Anchors 0 to 34 of slot 10, then anchor 0 alone of slots 11 to 2, in
+    # one segment because the layout has no ninth. Anchor 0 of slot 2 makes slot 1 the
+    # newest, 8 ahead of slot 9.
+    case.anchors(after_9, 0, 35)
+    for slot in first_only:
+        case.anchors(slot, 0, 1, join=True)
+
     case.vectors(vectors_for(first_6, SYMBOL_ORDER[:40], 0, "resend-cut-y6-first"))
     case.vectors(vectors_for(again_6, SYMBOL_ORDER[:64], 1, "resend-cut-y6-cut", FATE_DROP))
     case.vectors(vectors_for(again_7, SYMBOL_ORDER[:64], 1, "resend-cut-y7-cut", FATE_DROP))
     case.vectors(vectors_for(first_8, SYMBOL_ORDER[:40], 0, "resend-cut-y8-first"))
     case.vectors(vectors_for(again_8, SYMBOL_ORDER[:64], 1, "resend-cut-y8-cut", FATE_DROP))
     case.vectors(vectors_for(following, SYMBOL_ORDER[:300], 0, "resend-cut-y9"))
+    case.vectors(vectors_for(following, SYMBOL_ORDER[:16], 1, "resend-cut-y9-behind", FATE_DROP))
     return case
 
 

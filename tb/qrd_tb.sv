@@ -2458,6 +2458,20 @@ module qrd_tb;
       end
     join
     wait_results("slot 9", 50000);
+
+    // Anchors 0 to 34 of slot 10, all the words of engine 0, then anchor 0
+    // alone of slots 11 to 2, each cut by the next. Slot 1 is then the
+    // newest, 8 ahead of slot 9, which is neither older nor newer, and only
+    // the loss of its completion drops its vectors.
+    send_anchors(anchor_base[7], 36);
+
+    // Anchor 0 of slot 11 is written before the next is sent, while slot 10
+    // is still the newest, so that engine 0 gives it the bank of slot 9.
+    // Sent at once, it would find both banks free and take bank 0 (slot 10).
+    wait_idle("slot 11 anchor 0");
+    send_anchors(anchor_base[7] + 36, anchor_count(7) - 36);
+    wait_idle("slot 2 anchor 0");
+    send_cut_vectors(6, 2000, "slot 9 eight behind the newest slot");
     check_engine_counts("resend_cut");
     check_dropped("resend_cut");
   endtask
