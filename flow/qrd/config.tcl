@@ -83,6 +83,14 @@ set station_ready_fanout 16
 set eco_setup_margin 20  ;# ps
 set eco_hold_margin  5   ;# ps
 set eco_reach        50  ;# ps, the largest miss that the ECO repairs
+# Flat timing takes the port budgets from the mean clock arrival over every
+# register, the engines' too, which lies up to 17 ps before the top's own
+# mean at SS, so an input into a scan chain missed hold there by 4.6 ps
+# while the top met it. The ECO repairs the hold of the clk inputs as if
+# they came this much earlier. The reg_clk inputs and the resets keep
+# their budgets.
+set eco_input_hold_margin 20   ;# ps
+set eco_input_hold_skip {rst_n reg_rst_n reg_req reg_write reg_addr* reg_wdata* scan_in\[7\]}
 # Register clock pins are held to 60 ps at TT at sign-off. TT read 0.86
 # of SS on the routed top (run 19f), so 63 ps at SS keeps them near 54 ps,
 # 90% of the limit.

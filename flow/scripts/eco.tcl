@@ -2,6 +2,32 @@ source $::env(FLOW_DIR)/scripts/common.tcl
 
 load_stage 6_2_route
 set ::clock_tree_built 1
+
+# INPUT HOLD MARGIN
+# Where the configuration asks for it, every read of the constraints moves
+# the early arrival of the clk inputs by eco_input_hold_margin, so that the
+# ECO's hold repair leaves them that much more margin.
+if {[info exists eco_input_hold_margin]} {
+  rename read_constraints read_port_constraints
+  proc read_constraints {args} {
+    read_port_constraints {*}$args
+    set ports {}
+    foreach port [all_inputs -no_clocks] {
+      set name [get_full_name $port]
+      set skipped 0
+      foreach pattern $::eco_input_hold_skip {
+        if {[string match $pattern $name]} {
+          set skipped 1
+        }
+      }
+      if {!$skipped} {
+        lappend ports $port
+      }
+    }
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::eco_input_hold_margin}] $ports
+  }
+}
+
 read_constraints
 set_parasitic_model
 set_layers
