@@ -25,3 +25,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 20d-release-qrd_eco,2026-12-24,sign-off,0.0400,0.000,0.0052,,0,,44117
 21-release-qrd_engine,2026-12-25,sign-off,0.0674,0.000,0.0101,,0,4675.5,29789
 21-release-qrd,2026-12-25,sign-off,0.0151,0.000,0.0051,,0,5841.3,37155
+22-release-qrd_engine,2026-12-25,sign-off,0.0674,0.000,0.0101,,0,4675.5,29789
+22-release-qrd,2026-12-25,sign-off,0.0234,0.000,0.0051,,0,5936.3,37858
