@@ -183,6 +183,12 @@ Not done or not checked:
 - The plan's clock window and the register skew at SS stay missed
   (signoff/pending). The engines' spread grew from 28.4 to 33.0 ps at SS.
 - ``signoff run --release`` was not run on these layouts.
+- The skip list of the input hold margin names scan_in[7] by a pattern
+  that the list parsing turns into scan_in[7] with [7] as a set of
+  characters, so it misses the port, and the ECO timed scan_in[7] on clk
+  with the margin (the log warns that the delay for reg_clk is ousted).
+  Sign-off times it on reg_clk, with 9.6 ps of hold at FF. This was found
+  after the run and is not mended, since the mend changes the layout.
 - The testbench's runs took 57 s at the engine and 46 s at the top, on a
   loaded machine, over sign-off's 40 s guide.
 - The DRC deck ran on one draw of windows at each level (36 of 140 at the
