@@ -271,11 +271,11 @@ reset waits until the port is up again.
      - ID
      - read
      - 31:16: 0x5152. 15:8: major revision. 7:0: minor revision.
-       Release 1.4 reads 0x5152_0104.
+       Release 1.5 reads 0x5152_0105.
 
 Other addresses read 0 and ignore writes. Writes to read-only registers
-are ignored. Releases 1.3 and 1.2 read 0x5152_0103 and 0x5152_0102 at
-0x04, and release 1.1 reads 0 there and in STATUS bit 4, so software tells the releases apart
+are ignored. Releases 1.4, 1.3 and 1.2 read 0x5152_0104, 0x5152_0103
+and 0x5152_0102 at 0x04, and release 1.1 reads 0 there and in STATUS bit 4, so software tells the releases apart
 by the ID.
 
 Idle and BIST

@@ -28,7 +28,7 @@ package qrd_tb_pkg;
   localparam logic [7:0] REG_DROPPED = 8'h03;
   localparam logic [7:0] REG_ID = 8'h04;
 
-  localparam logic [31:0] ID_VALUE = 32'h5152_0104;
+  localparam logic [31:0] ID_VALUE = 32'h5152_0105;
 
   localparam int STATUS_IDLE = 0;
   localparam int STATUS_BUSY = 1;

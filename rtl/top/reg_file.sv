@@ -24,7 +24,7 @@ module reg_file (
   localparam logic [7:0] ADDR_DROPPED = 8'h03;
   localparam logic [7:0] ADDR_ID = 8'h04;
 
-  localparam logic [31:0] ID_VALUE = 32'h5152_0104;  // release 1.4
+  localparam logic [31:0] ID_VALUE = 32'h5152_0105;  // release 1.5
 
   logic [31:0] dropped;
   logic        clear_dropped;

@@ -86,6 +86,7 @@ module vector_router (
   logic [3:0]  complete_slot [2];
   logic [1:0]  complete_valid;
   logic [1:0]  complete_kept;
+  logic [1:0]  complete_other;  // kept and not the slot that completes
   logic [3:0]  complete_distance [2];
   logic [15:0] restart_mask;    // anchor 0 accepted again and not yet in the matrix
   logic [15:0] start_mask;
@@ -287,6 +288,12 @@ module vector_router (
   // slot, since the engines may then free its banks. The last word of the
   // earlier copy can reach engine 7 after that anchor 0, so its completion
   // is ignored until the dispatch takes the new anchor 0.
+  // A slot that completes goes into entry 0, and entry 1 takes the entry
+  // that is still complete, entry 0 before entry 1, so that an entry
+  // cleared in place never pushes out one that is still complete. The
+  // engines' two banks hold no third readable slot, so a completion never
+  // finds both entries still complete with other slots (assertion
+  // third_complete).
   always_comb begin
     start_mask = '0;
     begin_mask = '0;
@@ -301,6 +308,7 @@ module vector_router (
       complete_kept[entry] = complete_valid[entry]
                            & !(start_valid & (start_slot == complete_slot[entry]))
                            & !(vec_newest_valid & (complete_distance[entry] != 4'd0) & !complete_distance[entry][3]);
+      complete_other[entry] = complete_kept[entry] & (complete_slot[entry] != done_slot);
     end
   end
 
@@ -323,14 +331,17 @@ module vector_router (
       complete_slot[1] <= 4'd0;
     end else if (flush) begin
       complete_valid <= 2'b00;
-    end else if (done_taken && !(complete_kept[0] && complete_slot[0] == done_slot)) begin
-      complete_valid <= {complete_kept[0], 1'b1};
-      complete_slot[1] <= complete_slot[0];
+    end else if (done_taken) begin
+      complete_valid <= {complete_other[0] | complete_other[1], 1'b1};
+      complete_slot[1] <= complete_other[0] ? complete_slot[0] : complete_slot[1];
       complete_slot[0] <= done_slot;
     end else begin
       complete_valid <= complete_kept;
     end
   end
+
+  third_complete : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1)
+    !(done_taken && !flush && complete_other[0] && complete_other[1]));
 
   // OUTSTANDING VECTORS
   for (genvar e = 0; e < 8; e++) begin : g_outstanding
