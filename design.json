@@ -78,7 +78,7 @@
       "+test=slots +then=idle_slots",
       "+test=core_reset",
       "+test=bist_traffic",
-      "+test=reg_reset",
+      "+test=reg_reset +then=resend_kept",
       "+test=bist",
       "+test=edges +then=resend_cut",
       "+test=est_ahead +then=announce",

@@ -419,3 +419,31 @@ it. Its run fails on release 1.3's RTL and passes on release 1.4's.
        new anchor 0. A slot older than the newest is no longer complete
        either. The cut copy's vectors are dropped and counted.
      - resend_cut
+
+Release 1.4 against the documents
+---------------------------------
+
+Release 1.4 was read against the requirements, the interface and the
+specification. One defect of the RTL was found, and release 1.5 repairs
+it. Its run fails on release 1.4's RTL and passes on release 1.5's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - One of two complete slots is sent again, or becomes older than
+       the newest slot, and the router clears its entry of the list of
+       complete slots in place. The next completion shifts the cleared
+       entry over the other, which is still complete and readable, so
+       that slot's vectors are dropped.
+     - high
+     - A completing slot takes entry 0, and entry 1 keeps whichever
+       earlier entry is still complete. An assertion holds that a
+       completion never finds two other complete slots.
+     - resend_kept

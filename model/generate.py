@@ -528,10 +528,47 @@ def case_resend_cut():
     return case
 
 
+def case_resend_kept():
+    case = Case("resend_kept")
+
+    def ladder(count):
+        """Vector n of a symbol: tone 6 + 408 (n mod 8) + n div 8."""
+        return [6 + 408 * (n % 8) + n // 8 for n in range(count)]
+
+    # Part 1: slot 3 complete, then slot 4 twice. The copy of slot 4 ends
+    # the completion of slot 4 alone, and slot 3, the newest, stays
+    # readable.
+    a1 = random_slot(3, "resend-kept-3")
+    c1 = random_slot(4, "resend-kept-4-first")
+    c1_again = random_slot(4, "resend-kept-4-again")
+    case.anchors(a1)
+    case.anchors(c1)
+    case.anchors(c1_again)
+    case.vectors(vectors_for(a1, ladder(40), 0, "resend-kept-y3-first"))
+    case.vectors(vectors_for(a1, ladder(64), 3, "resend-kept-y3-after"))
+
+    # Part 2: slots 8 and 9 complete, slot 8 again, vectors of slot 9,
+    # which make slot 9 the newest, then slot 10 with no vectors. Slot 9
+    # stays complete and readable through the completion of slot 10.
+    a2 = random_slot(8, "resend-kept-8-first")
+    c2 = random_slot(9, "resend-kept-9")
+    a2_again = random_slot(8, "resend-kept-8-again")
+    d2 = random_slot(10, "resend-kept-10")
+    case.anchors(a2)
+    case.anchors(c2)
+    case.anchors(a2_again)
+    case.anchors(d2)
+    case.vectors(vectors_for(a2, ladder(40), 0, "resend-kept-y8-first"))
+    case.vectors(vectors_for(c2, ladder(64), 0, "resend-kept-y9-first"))
+    case.vectors(vectors_for(c2, ladder(64), 3, "resend-kept-y9-after"))
+    return case
+
+
 CASES = [
     case_workload, case_natural, case_backpressure, case_slots, case_core_reset,
     case_bist_traffic, case_reg_reset, case_bist, case_edges, case_est_ahead,
     case_partial_slot, case_announce, case_idle_slots, case_resend, case_resend_cut,
+    case_resend_kept,
 ]
 
 

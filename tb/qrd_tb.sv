@@ -2476,6 +2476,65 @@ module qrd_tb;
     check_dropped("resend_cut");
   endtask
 
+  // COMPLETE SLOTS KEPT
+  // A slot sent again ends the completion of that slot alone. Each part
+  // ends with vectors of a slot that is complete, the newest and readable
+  // in every bank, after the router's list of complete slots has changed
+  // around it; every one of them must give its result.
+  task automatic run_resend_kept();
+    longint first_anchor;
+    longint complete;
+    watchdog(700000);
+    est_stall_watch(10000);
+
+    // Slot 3 with its vectors held from anchor 0 on, then slot 4 twice
+    // with no vectors, the copy once the first has completed. Anchor 0 of
+    // the copy ends the completion of slot 4, and the copy completes again
+    // while slot 3 is complete.
+    fork
+      send_anchor_segment(0);
+      begin
+        wait_slot_anchors(3, 1, first_anchor);
+        send_vector_segment(0, 0, 1'b1);
+      end
+      wait_held_slot(3, 0, 1, complete, "slot 3");
+    join
+    wait_results("slot 3", 50000);
+    check_results_after(0, complete, "slot 3");
+    send_anchor_segment(1);
+    wait_idle("slot 4");
+    send_anchor_segment(2);
+    repeat (1500) @(negedge clk);
+    send_vector_segment(1);
+    wait_results("slot 3 after slot 4 was sent again", 50000);
+    check_dropped("slot 3 after slot 4 was sent again");
+
+    // Slots 8 and 9, slot 8 again, vectors of slot 9, which make it the
+    // newest and end the completion of slot 8's copy, then slot 10 with
+    // no vectors, which completes while slot 9 is complete.
+    fork
+      send_anchor_segment(3);
+      begin
+        wait_slot_anchors(8, 1, first_anchor);
+        send_vector_segment(2, 0, 1'b1);
+      end
+      wait_held_slot(8, 2, 1, complete, "slot 8");
+    join
+    wait_results("slot 8", 50000);
+    check_results_after(2, complete, "slot 8");
+    send_anchor_segment(4);
+    send_anchor_segment(5, 1'b1);
+    wait_idle("slot 8 sent again");
+    send_vector_segment(3);
+    wait_results("slot 9", 50000);
+    send_anchor_segment(6);
+    repeat (1500) @(negedge clk);
+    send_vector_segment(4);
+    wait_results("slot 9 after slot 10", 50000);
+    check_engine_counts("resend_kept");
+    check_dropped("resend_kept");
+  endtask
+
   // PARTS
   // Every count, queue and record of a part, and the settings that a part
   // may leave behind. The cycle records are cleared as well, because a
@@ -2580,6 +2639,7 @@ module qrd_tb;
           "idle_slots": run_idle_slots();
           "resend": run_resend();
           "resend_cut": run_resend_cut();
+          "resend_kept": run_resend_kept();
           "reg_core_reset": run_reg_core_reset();
           default: fail($sformatf("unknown run %s", test));
         endcase
