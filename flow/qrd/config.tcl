@@ -82,7 +82,15 @@ set station_ready_fanout 16
 # ECO
 set eco_setup_margin 20  ;# ps
 set eco_hold_margin  5   ;# ps
-set eco_reach        50  ;# ps, the largest miss that the ECO repairs
+# The largest miss that the ECO repairs. A miss beyond it sends the layout
+# back to the earlier stages, but the detailed router can lead a few nets
+# round an engine while it clears the channels' last gcell overflow, which
+# no earlier stage sees: the route of release 1.5's RTL led two nets of the
+# core reset's tree from channel ch12 over engine 1 to channel ch01 and
+# back (281 um and 267 um of wire for pins 81 um and 74 um apart), and one
+# endpoint missed setup by 288.9 ps through them while every other one met
+# it. Such wires are what the ECO's stronger drivers and stations mend.
+set eco_reach        300 ;# ps
 # Flat timing takes the port budgets from the mean clock arrival over every
 # register, the engines' too, which lies up to 17 ps before the top's own
 # mean at SS, so an input into a scan chain missed hold there by 4.6 ps
