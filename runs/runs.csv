@@ -27,3 +27,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 21-release-qrd,2026-12-25,sign-off,0.0151,0.000,0.0051,,0,5841.3,37155
 22-release-qrd_engine,2026-12-25,sign-off,0.0674,0.000,0.0101,,0,4675.5,29789
 22-release-qrd,2026-12-25,sign-off,0.0234,0.000,0.0051,,0,5936.3,37858
+23-release-qrd_engine,2026-12-25,sign-off,0.0674,0.000,0.0101,,0,4675.5,29789
+23-release-qrd,2026-12-25,sign-off,0.0352,0.000,0.0050,,0,5932.1,38061
