@@ -26,8 +26,10 @@ that layout (build/signoff/make/qrd) and the engine's from its own full
 run (build/signoff/make/qrd_engine). The engine was laid out again in the
 same run and came out byte-equal to the final layouts of runs 21 and 22.
 Both levels ended in SIGNOFF PASS, and the project's scan shift, reset and
-flat timing checks and its 13 targets passed. The hand-off views and maps
-were written in the same clone at the same commit. Budgets come from
+flat timing checks and its 13 targets passed. Both levels then passed the
+sign-off command's release bars (``--release``) on the same layouts. The
+hand-off views and maps were written in the same clone at the same
+commit. Budgets come from
 flow/constraints/qrd.sdc and qrd_engine.sdc, and the grid from
 flow/qrd/pdn.tcl and flow/qrd/config.tcl. Figures that rest on the SRAM's
 typical-only view are marked (est.).
@@ -883,8 +885,6 @@ What was not checked
   each write into the old word.
 - DRC was run on a sample of windows. In run 23 the engine's run checked
   36 of its 140 windows and the top's run 779 of its 3,894.
-- The sign-off command's release bars (``--release``) were not run on
-  release 1.5.
 - The IR drop is static. Dynamic drop and current density were not
   analysed.
 - The gate-level BIST and sign-off's simulation of the final netlists ran

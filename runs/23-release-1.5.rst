@@ -113,9 +113,13 @@ In the same clone, ``make handoff`` wrote and checked 35 of 35 views,
 ``make handoff-broken`` failed on the lost det_valid slacks as it must,
 and ``make bist-map`` ran the gate-level BIST of all 16 SRAMs, 17 of 17
 cases in 5,137 cycles a run. ``make spare-map``, ``make ir-picture``, the
-picture targets and ``make qrd-clock-report`` ran there as well. A CI
-run (``bash .ci/run`` with an empty HOME) in a fresh clone of 7656bc9,
-whose tests afe2565 does not change, ended with "7 passed, 0 failed".
+picture targets and ``make qrd-clock-report`` ran there as well, and
+then ``signoff run -j 6 --release`` on each level, which ended in
+SIGNOFF PASS with 29 checks at the engine and 30 at the top, the record
+check included, every recorded figure equal to runs/signoff.csv. CI runs
+(``bash .ci/run`` with an empty HOME) in fresh clones of 7656bc9 and of
+338893a, the integration notes' commit, each ended with "7 passed, 0
+failed".
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +169,6 @@ Not done or not checked:
 
 - The plan's clock window and the register skew stay missed
   (signoff/pending).
-- ``signoff run --release`` was not run on these layouts.
 - The ECO's skip list of the input hold margin still misses scan_in[7]
   (README, section Status). Sign-off finds 31.4 ps of hold on it at FF.
 - flow/flow.mk does not list flow/qrd/config.tcl among the inputs of the
