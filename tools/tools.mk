@@ -126,6 +126,13 @@ sim:
 # mutation check of sign-off. The testbench stays in four states.
 sim_ones = $(SIM) --top $(1) --seed $(2) --two-state=1 --two-state-module qrd $(3)
 
+# ENGINE UNIT BENCH AT A LANE COUNT
+# $(call sim_lanes,LANES,SCRIPT,FILE LIST,LOG) runs engine_tb with the
+# engine's LANES parameter set and the command script SCRIPT, every register
+# and memory starting unknown (four states), and writes the log. It ends
+# with the simulator's exit code, 1 on an $error or $fatal of the bench.
+sim_lanes = $(SIM) --top engine_tb --seed 1 -G LANES=$(1) -G 'SCRIPT="$(2)"' -f $(3) >$(4) 2>&1
+
 # SCAN SHIFT
 # Every chain of the final netlist at both levels, with the chain map of the
 # same layout run. The top runs with the engine netlist linked in, so that
