@@ -43,6 +43,7 @@ SIGNOFF_OUT ?= build/signoff/make
 
 include tools/tools.mk
 include tests/probes/probes.mk
+include tests/unit/engine/lanes.mk
 -include flow/flow.mk
 -include flow/checks/checks.mk
 -include flow/handoff/handoff.mk
@@ -64,7 +65,7 @@ synth: build/qrd_engine/1_synth.v build/qrd/1_synth.v
 equiv: $(ENGINE_EQUIV_DIR)/pass
 
 # CI
-CI_STEPS := ci-check-engine ci-check-top ci-place ci-equiv \
+CI_STEPS := ci-check-engine ci-check-top ci-lanes ci-place ci-equiv \
             ci-early-engine ci-early-top ci-targets
 
 ci:
@@ -91,6 +92,10 @@ ci-check-engine:
 
 ci-check-top:
 	$(SIGNOFF) signoff/qrd.toml --only $(CI_CHECKS) --out $(CI_OUT)/qrd
+
+# The engine's unit bench at every accepted lane count, and the copy that
+# it must fail (tests/unit/engine/lanes.mk).
+ci-lanes: lanes lanes-broken
 
 ci-place:
 	$(MAKE) $(CI_PLACE_TARGET)
