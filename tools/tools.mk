@@ -126,6 +126,12 @@ sim:
 # mutation check of sign-off. The testbench stays in four states.
 sim_ones = $(SIM) --top $(1) --seed $(2) --two-state=1 --two-state-module qrd $(3)
 
+# TOP TESTBENCH WITH A LOG
+# $(call sim_bench,FILES,PLUSARGS,LOG) runs the top testbench on FILES with
+# PLUSARGS, four states and seed $(SIM_SEED), and writes the log. It ends
+# with the simulator's exit code, 1 on a failed assertion, $error or $fatal.
+sim_bench = $(SIM) --top $(BENCH_TOP) --seed $(SIM_SEED) $(1) $(2) >$(3) 2>&1
+
 # ENGINE UNIT BENCH AT A LANE COUNT
 # $(call sim_lanes,LANES,SCRIPT,FILE LIST,LOG) runs engine_tb with the
 # engine's LANES parameter set and the command script SCRIPT, every register
