@@ -564,11 +564,23 @@ def case_resend_kept():
     return case
 
 
+def case_reset_offer():
+    case = Case("reset_offer")
+    trial = random_slot(7, "reset-offer-7")
+    after = random_slot(8, "reset-offer-8")
+    case.anchors(trial)
+    case.anchors(after)
+    # engines 0, 3 and 7: the gather's last stage, a merge node, two nodes
+    case.vectors(vectors_for(trial, [2, 1400, 3000], 0, "reset-offer-y7"))
+    case.vectors(vectors_for(after, SYMBOL_ORDER[:64], 0, "reset-offer-y8"))
+    return case
+
+
 CASES = [
     case_workload, case_natural, case_backpressure, case_slots, case_core_reset,
     case_bist_traffic, case_reg_reset, case_bist, case_edges, case_est_ahead,
     case_partial_slot, case_announce, case_idle_slots, case_resend, case_resend_cut,
-    case_resend_kept,
+    case_resend_kept, case_reset_offer,
 ]
 
 

@@ -2067,6 +2067,94 @@ module qrd_tb;
     end
   endtask
 
+  // CORE RESET AROUND A RESULT
+  // Interface, Resets: a core reset of three cycles or more may fall at any
+  // moment, and a result still inside the block is then lost. A trial
+  // sends slot 7 whole and waits for the block to go idle. It sends one
+  // vector of slot 7 for its engine and measures the clk edges from the
+  // vector's transfer on rx to its result's on det, which also shows that
+  // the block works after the trial before. It then sends the same vector
+  // again, taken at edge a. The engine offers its result to the empty
+  // gather at edge o = a + edges - latency, the specification's latency
+  // without contention (2 for engine 0, 3 for engines 1 to 5 and 4 for
+  // engines 6 and 7). rst_n falls after edge o - lead and is low at the
+  // next low edges, so the gather's reset (from the third edge on) and the
+  // engines' copy of it (an edge later) reach the result at the offer, in
+  // the tree or at det. The result is lost: det may still show it at an
+  // edge where rst_n is low, which the monitor does not count, but it must
+  // not come out after the reset, and the RTL's own checks must stay
+  // silent. After the last trial every vector of slot 8 must give its
+  // result.
+  // Engines 0, 3 and 7 take the gather's three paths: straight to the last
+  // stage, through one merge node and through two. The part has five
+  // trials, at least one on each path, with the gather's reset taking hold
+  // from the edge before the offer to the second edge after it and rst_n
+  // low at 3 or 5 edges. +reset_offer_sweep
+  // runs each of the three engines with lead from 5 down to 0 and low from
+  // 3 to 5 instead (make reset-offer).
+  localparam int RESET_OFFER_SHORT = 5;
+  localparam int RESET_OFFER_VECTORS = 3;
+
+  function automatic int offer_latency(int engine);
+    if (engine == 0) return 2;
+    if (engine < 6) return 3;
+    return 4;
+  endfunction
+
+  task automatic reset_offer_trial(int index, int lead, int low);
+    int engine;
+    longint edges;
+    longint offer;
+    engine = owner(vector_tone(vectors[index]));
+    send_anchor_segment(0);
+    wait_idle($sformatf("slot 7 for engine %0d", engine));
+    send_vectors(index, 1);
+    wait_results($sformatf("engine %0d before the reset", engine), 2000);
+    edges = vector_result_cycle[index] - vector_accept_cycle[index];
+    offer = edges - offer_latency(engine);
+    if (offer < 10) begin
+      fail($sformatf("reset_offer: engine %0d gave its result %0d edges after its vector", engine, edges));
+      return;
+    end
+    send_vectors(index, 1);
+    $display("reset_offer: engine %0d, result %0d edges after its vector, rst_n falls after edge o - %0d and is low at %0d edges",
+             engine, edges, lead, low);
+    repeat (int'(offer) - lead - 1) @(negedge clk);
+    core_reset_assert();
+    core_reset_release(low);
+    repeat (20) @(negedge clk);
+  endtask
+
+  task automatic run_reset_offer();
+    int trials;
+    // vector (0 to 2 for engines 0, 3 and 7), edges of lead before the offer, low edges
+    int short_list [RESET_OFFER_SHORT][3] = '{'{0, 3, 3}, '{1, 4, 5}, '{1, 2, 3}, '{2, 1, 3}, '{2, 3, 5}};
+    trials = 0;
+    if ($test$plusargs("reset_offer_sweep")) begin
+      watchdog(5000000);
+      for (int v = 0; v < RESET_OFFER_VECTORS; v++) begin
+        for (int low = 3; low <= 5; low++) begin
+          for (int lead = 5; lead >= 0; lead--) begin
+            reset_offer_trial(vector_base[0] + v, lead, low);
+            trials++;
+          end
+        end
+      end
+    end else begin
+      watchdog(600000);
+      for (int t = 0; t < RESET_OFFER_SHORT; t++) begin
+        reset_offer_trial(vector_base[0] + short_list[t][0], short_list[t][1], short_list[t][2]);
+        trials++;
+      end
+    end
+    $display("reset_offer: %0d trials with a core reset around a result", trials);
+    send_anchor_segment(1);
+    wait_idle("slot 8");
+    send_vector_segment(1);
+    wait_results("slot 8 after the resets");
+    check_dropped("reset_offer");
+  endtask
+
   task automatic run_reg_core_reset();
     real shift;
     watchdog(300000);
@@ -2641,6 +2729,7 @@ module qrd_tb;
           "resend_cut": run_resend_cut();
           "resend_kept": run_resend_kept();
           "reg_core_reset": run_reg_core_reset();
+          "reset_offer": run_reset_offer();
           default: fail($sformatf("unknown run %s", test));
         endcase
         part_ended = 1'b1;
