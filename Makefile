@@ -44,6 +44,7 @@ SIGNOFF_OUT ?= build/signoff/make
 include tools/tools.mk
 include tests/probes/probes.mk
 include tests/unit/engine/lanes.mk
+include tests/reset_offer/reset_offer.mk
 -include flow/flow.mk
 -include flow/checks/checks.mk
 -include flow/handoff/handoff.mk
@@ -65,7 +66,7 @@ synth: build/qrd_engine/1_synth.v build/qrd/1_synth.v
 equiv: $(ENGINE_EQUIV_DIR)/pass
 
 # CI
-CI_STEPS := ci-check-engine ci-check-top ci-lanes ci-place ci-equiv \
+CI_STEPS := ci-check-engine ci-check-top ci-lanes ci-reset-offer ci-place ci-equiv \
             ci-early-engine ci-early-top ci-targets
 
 ci:
@@ -96,6 +97,10 @@ ci-check-top:
 # The engine's unit bench at every accepted lane count, and the copy that
 # it must fail (tests/unit/engine/lanes.mk).
 ci-lanes: lanes lanes-broken
+
+# The core reset around a result at every point of its sweep, and the copy
+# of the gather that it must fail (tests/reset_offer/reset_offer.mk).
+ci-reset-offer: reset-offer reset-offer-broken
 
 ci-place:
 	$(MAKE) $(CI_PLACE_TARGET)

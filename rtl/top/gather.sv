@@ -100,6 +100,12 @@ module gather (
   // With the tree empty and no other engine offering, a result reaches
   // det_valid two cycles after it is offered for e0, or one if the final
   // stage had already granted it, three for e1 to e5 and four for e6 and e7.
+  // A core reset empties the tree, and the engines take it one edge after
+  // the gather, so a result offered in the edges around the reset is lost,
+  // as the interface allows. Each check therefore needs rst_n high from the
+  // edge before the offer, where the engines' copy is taken, to the check:
+  // up to the edge before it in the antecedent, and at the check through
+  // disable iff. A check with no reset in that window stays in force.
   logic [7:0] alone;
   logic [7:0] offered;
 
@@ -114,13 +120,19 @@ module gather (
   for (genvar e = 0; e < 8; e++) begin : g_latency
     if (e == 0) begin : g_corner
       reach : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1)
-        $past(offered[e], 2) |-> det_valid || $past(det_valid));
+        $past(offered[e], 2)
+        && ($past(rst_n, 3) & $past(rst_n, 2) & $past(rst_n, 1)) === 1'b1
+        |-> det_valid || $past(det_valid));
     end else if (e < 6) begin : g_node
       reach : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1)
-        $past(offered[e], 3) && $past(alone[e], 2) |-> det_valid);
+        $past(offered[e], 3) && $past(alone[e], 2)
+        && ($past(rst_n, 4) & $past(rst_n, 3) & $past(rst_n, 2) & $past(rst_n, 1)) === 1'b1
+        |-> det_valid);
     end else begin : g_strip
       reach : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1)
-        $past(offered[e], 4) && $past(alone[e], 3) && $past(alone[e], 2) |-> det_valid);
+        $past(offered[e], 4) && $past(alone[e], 3) && $past(alone[e], 2)
+        && ($past(rst_n, 5) & $past(rst_n, 4) & $past(rst_n, 3) & $past(rst_n, 2) & $past(rst_n, 1)) === 1'b1
+        |-> det_valid);
     end
   end
 
