@@ -65,7 +65,7 @@
       "+test=natural",
       "+test=backpressure",
       "+test=slots +then=idle_slots",
-      "+test=core_reset",
+      "+test=core_reset +then=reset_offer",
       "+test=bist_traffic",
       "+test=reg_reset +then=resend_kept",
       "+test=bist",
