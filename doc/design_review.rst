@@ -447,3 +447,34 @@ it. Its run fails on release 1.4's RTL and passes on release 1.5's.
        earlier entry is still complete. An assertion holds that a
        completion never finds two other complete slots.
      - resend_kept
+
+Release 1.5 against the documents
+---------------------------------
+
+Release 1.5 was read against the requirements, the interface and the
+specification. One defect was found, in the RTL's own checks, which
+synthesis does not read. Its run fails on release 1.5's RTL and passes
+on the repaired RTL, and both give the same netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A legal core reset takes hold while a lone result is offered or in
+       the gather. The reset empties the tree and the result is lost, as
+       the interface allows, but the gather's latency check looks back
+       two to four edges and was disabled only at its own edge, so it
+       fails once the reset has ended and a simulation with assertions
+       stops.
+     - medium
+     - Each form of the check asks in its antecedent for the core out of
+       reset from the edge before the offer, where the engines take
+       their copy of the reset, to the check. With no reset in that
+       window the check is as before.
+     - reset_offer, ``make reset-offer``
