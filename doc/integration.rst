@@ -10,8 +10,9 @@ detector fills the notch to the northeast and takes the 416-bit result
 link on the notch's two inner edges. The ports are listed in *Interface*,
 section Top-level ports, and are not repeated here.
 
-Release 1.5 (section Release 1.5 below) keeps the floorplan, the grid and
-the clock structure of release 1.1. The top's clock is a planned trunk
+Release 1.5.1 (section Release 1.5.1 below) has release 1.5's netlists
+and layouts, and like it keeps the floorplan, the grid and the clock
+structure of release 1.1. The top's clock is a planned trunk
 (section Clock structure below), the long buses carry repeater stations,
 both levels carry spare cells, and the top's hold repair may use the kit's
 delay cells HB1xp67 to HB4xp67, which every other repair leaves alone
@@ -29,7 +30,8 @@ Both levels ended in SIGNOFF PASS, and the project's scan shift, reset and
 flat timing checks and its 13 targets passed. Both levels then passed the
 sign-off command's release bars (``--release``) on the same layouts. The
 hand-off views and maps were written in the same clone at the same
-commit. Budgets come from
+commit. Release 1.5.1's run 24b rebuilt both levels to the same layouts,
+and its figures, maps and budgets equal these. Budgets come from
 flow/constraints/qrd.sdc and qrd_engine.sdc, and the grid from
 flow/qrd/pdn.tcl and flow/qrd/config.tcl. Figures that rest on the SRAM's
 typical-only view are marked (est.).
@@ -782,6 +784,21 @@ spare is given in the engine's own coordinates and stands in each of the
 eight placements. The map in the repository is run 23's and agrees with
 the final DEFs of that run in every instance, cell, position and
 orientation.
+
+Release 1.5.1
+-------------
+
+Release 1.5.1 mends the gather's latency assertions in rtl/top/gather.sv
+(*Design review*, section Release 1.5 against the documents, row G1). A
+core reset of three cycles or more that took hold while an engine
+offered a lone result, or while the result was in the gather, made the
+check fail once the reset had ended, and a simulation with assertions on
+stopped. Each check now holds only where the core was out of reset from
+the edge before the offer to the check. A chip simulation that reads the
+block's RTL should take the new gather.sv. Synthesis does not read the
+assertions: the netlists and layouts came out byte-equal to release
+1.5's, the maps and budgets too, and the ID reads 0x5152_0105. The chip
+team takes nothing else anew.
 
 Release 1.5
 -----------
