@@ -29,3 +29,7 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 22-release-qrd,2026-12-25,sign-off,0.0234,0.000,0.0051,,0,5936.3,37858
 23-release-qrd_engine,2026-12-25,sign-off,0.0674,0.000,0.0101,,0,4675.5,29789
 23-release-qrd,2026-12-25,sign-off,0.0352,0.000,0.0050,,0,5932.1,38061
+24a-release-qrd_engine,2026-12-26,sign-off,0.0674,0.000,0.0101,,0,4675.5,29789
+24a-release-qrd,2026-12-26,sign-off,0.0352,0.000,0.0050,,0,5932.1,38061
+24b-release-qrd_engine,2026-12-26,sign-off,0.0674,0.000,0.0101,,0,4675.5,29789
+24b-release-qrd,2026-12-26,sign-off,0.0352,0.000,0.0050,,0,5932.1,38061
